@@ -273,7 +273,8 @@ committed. The outcomes where requests meet are these:
    * - a write and a read of one register accepted in the same cycle
      - the read returns the value before the write
    * - ``COMMIT`` while the core domain is in reset
-     - ``PENDING`` stays 1 until the core domain leaves reset, and the load then happens at once
+     - ``PENDING`` stays 1 until the core domain leaves reset, and the load happens 4 ``core_clk`` cycles after
+       release
 
 Resets
 ------
@@ -294,7 +295,8 @@ are low, so no transfer is accepted or offered.
      - Clears the input, coefficient unit, lanes, transpose control, output and the active parameters. Tiles in
        flight are lost and a tile cut at the output is not completed. After release, input beats are dropped until
        ``pix_in_first``, and the next output tile starts with ``pix_out_first``. The active copy stays at the reset set
-       (unblurred) until software commits again. A load that was pending when the reset came happens after release.
+       (unblurred) until software commits again. A load that was pending when the reset came happens 4 cycles after
+       release.
        The register file and the through-bus are not affected.
    * - ``cfg_rst_n``
      - Clears the AXI4-Lite slave, the programmed copy and ``PENDING``. An access in progress is lost. The active
