@@ -28,6 +28,7 @@ module dof_output #(
   logic [29:0] rounded [2];
   logic [15:0] entry_write [2];
   logic [1:0][15:0][29:0] entry;
+  logic [959:0] entry_bits;
   logic [1:0]  complete;
 
   logic        send_slot;
@@ -160,8 +161,11 @@ module dof_output #(
     end
   end
 
+  // one flat select, which every simulator takes with a variable index
+  assign entry_bits = entry;
+
   always_ff @(posedge beat_clock) begin
-    pix_out_data <= {entry[send_slot][2*send_beat+1], entry[send_slot][2*send_beat]};
+    pix_out_data <= entry_bits[{send_slot, send_beat, 1'b0} * 30 +: 60];
   end
 
 endmodule

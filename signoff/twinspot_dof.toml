@@ -1,0 +1,47 @@
+include = "signoff/twinspot_dof.limits.toml"
+design = "design.json"
+
+# the two clocks come from one source, cfg_clk divided by two outside the block
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/twinspot_dof/1_synth.v"
+odb = "build/twinspot_dof/6_final.odb"
+gds = "build/twinspot_dof/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { slow = "build/views/fakeram_256x128_ss.lib", typical = "build/views/fakeram_256x128_tt.lib", fast = "build/views/fakeram_256x128_ff.lib" }
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { slow = "build/views/fakeregfile_64x64_ss.lib", typical = "build/views/fakeregfile_64x64_tt.lib", fast = "build/views/fakeregfile_64x64_ff.lib" }
+model = ["macros/fakeregfile_64x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "cfg_rst_n", "fabric_rst_n"]
+reason = "asynchronous reset pins, each taken as data by its own two-stage synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis, and scan_en is low in func"
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "full_start_ns"
+to_ns = "full_end_ns"
