@@ -592,6 +592,7 @@ module twinspot_dof_tb;
   int tiles_checked = 0;
   int tiles_lost = 0;
   longint done_edges[$];
+  longint out_first_edge = -1;
   bit out_waiting = 1'b0;
   logic [61:0] out_held;
   logic [3:0] through_valid_history;
@@ -657,6 +658,7 @@ module twinspot_dof_tb;
     bit any;
     string names;
     if (out_count == 0) begin
+      out_first_edge = edge_index;
       if (!pix_out_first) fail("output beat 0 of a tile without pix_out_first");
       if (in_flight.size() == 0) begin
         fail("output tile with no tile in flight");
@@ -1370,9 +1372,13 @@ module twinspot_dof_tb;
     $display("FIGURE idle_end_ns %0.3f", core_edge_ns);
     if (through_beats != beats_before || tiles_checked != 0) fail("traffic during the idle window");
 
-    // the block still filters after the idle window
+    // the block still filters after the idle window, with the latency of one tile through the empty block
     send_tile(3);
     wait_drained();
+    if (out_first_edge - last_tile_last != 103 || done_edges[$] - last_tile_last != 391 ||
+        done_edges[$] - last_tile_first != 902)
+      fail($sformatf("latency from the last input beat %0d and %0d cycles, from the first %0d, expected 103, 391, 902",
+                     out_first_edge - last_tile_last, done_edges[$] - last_tile_last, done_edges[$] - last_tile_first));
   endtask
 
   task automatic test_stalls();
@@ -1438,6 +1444,7 @@ module twinspot_dof_tb;
     int old_set;
     int new_set;
     int pair [3] = '{SET_A, SET_B, SET_A_FOCUS};
+    int first_serial;
     logic [1:0] response;
     logic [31:0] data;
 
@@ -1493,6 +1500,37 @@ module twinspot_dof_tb;
       wait_drained();
       wait_pending_clear();
     end
+
+    // tiles back to back take one beat per cycle, and a commit in mid-tile holds the next first beat until
+    // 5 cycles after the last beat
+    out_mode = OUT_ALWAYS;
+    first_serial = tiles_started;
+    for (int n = 0; n < 6; n++) send_tile(random_tile());
+    for (int n = 0; n < 5; n++) begin
+      bit committed;
+      longint first;
+      longint gap;
+      /*verilator unroll_disable*/
+      committed = n >= 1 && n <= 3;
+      while (tiles_started <= first_serial + n || frame_count < 32) @(negedge core_clk);
+      first = last_tile_first;
+      if (committed) begin
+        program_set(n % 2 ? SET_B : SET_A);
+        commit();
+      end
+      while (tiles_started <= first_serial + n + 1) @(negedge core_clk);
+      gap = last_tile_first - last_tile_last;
+      if (last_tile_last - first != IN_BEATS - 1)
+        fail($sformatf("tile %0d took %0d cycles for its beats sent back to back", first_serial + n,
+                       last_tile_last - first + 1));
+      if (committed && last_commit_edge > last_tile_last - 16)
+        fail("bench: commit accepted too close to the last beat");
+      if (gap != (committed ? 5 : 1))
+        fail($sformatf("first beat of tile %0d came %0d cycles after the last beat of tile %0d, expected %0d",
+                       first_serial + n + 1, gap, first_serial + n, committed ? 5 : 1));
+    end
+    wait_drained();
+    wait_pending_clear();
   endtask
 
   task automatic test_registers();
@@ -1890,6 +1928,34 @@ module twinspot_dof_tb;
       pulse_core_reset(3, random_offset(), 1'b1);
       read_all_registers();
       read_register(ADDR_CONTROL);
+      send_tile(random_tile());
+      send_tile(random_tile());
+      wait_drained();
+    end
+
+    // a load waits for a paused tile while both pins fall for the minimum time, so the core domain may leave
+    // reset before the request is cleared, and the tiles after both resets must still use the reset set
+    for (int n = 0; n < 8; n++) begin
+      real offsets [4] = '{-0.010, 0.001, -0.001, 0.010};
+      longint fall_edge;
+      /*verilator unroll_disable*/
+      activate_set(SET_A);
+      program_set(SET_B);
+      out_mode = OUT_ALWAYS;
+      send_tile(random_tile(), 0, 0, -1, 0, 60 + random_below(400));
+      while (!paused) @(negedge core_clk);
+      set_load_blocked(1'b1);
+      commit();
+      core_cycles(random_below(8));
+
+      // the pins fall next to a cfg_clk edge in the first four rounds and between two in the others
+      fall_edge = core_edge + 2;
+      if (fall_edge % 2 != n / 4) fall_edge++;
+      pulse_core_reset(3, offsets[n % 4], 1'b1, fall_edge);
+      set_load_blocked(1'b0);
+      pause_release = 1'b1;
+      wait_drained();
+      read_all_registers();
       send_tile(random_tile());
       send_tile(random_tile());
       wait_drained();
