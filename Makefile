@@ -1,0 +1,115 @@
+DESIGN      := twinspot_dof
+LANES       ?= 2
+NUM_THREADS ?= 8
+
+BUILD    := build/$(DESIGN)
+KIT      := build/kit
+VIEWS    := build/views
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+PYTHON   ?= python3
+
+YOSYS    := yosys
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
+
+RTL    := $(sort $(wildcard rtl/*.sv))
+MACROS := fakeram_256x128 fakeregfile_64x64
+
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.PHONY: all synth floorplan place ci-place image clean FORCE
+
+all: place
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+ci-place: $(BUILD)/3_1_global.odb
+image: $(BUILD)/3_place.png
+
+clean:
+	rm -rf $(BUILD) $(KIT)
+
+# kit views, unpacked at run time
+std_libs = $(foreach vt,LVT RVT SLVT,\
+  $(KIT)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib \
+  $(KIT)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib \
+  $(KIT)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib \
+  $(KIT)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib \
+  $(KIT)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+$(KIT)/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(KIT)/%.lib: $(PLATFORM)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# SRAM views at each corner, written from the kit's typical view
+VIEW_FILES := $(foreach macro,$(MACROS),$(VIEWS)/$(macro).lef $(foreach corner,ss tt ff,$(VIEWS)/$(macro)_$(corner).lib))
+sram_libs = $(foreach macro,$(MACROS),$(VIEWS)/$(macro)_$(1).lib)
+
+$(VIEW_FILES) &: flow/views/make_sram_views.py
+	$(PYTHON) flow/views/make_sram_views.py --platform $(PLATFORM) --out $(VIEWS)
+
+export DESIGN LANES NUM_THREADS BUILD PLATFORM
+export STD_LIBS_SS  := $(call std_libs,SS)
+export STD_LIBS_FF  := $(call std_libs,FF)
+export SRAM_LIBS_SS := $(call sram_libs,ss)
+export SRAM_LIBS_FF := $(call sram_libs,ff)
+export RTL
+export SEQ_LIB := $(KIT)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+LIBS := $(STD_LIBS_SS) $(STD_LIBS_FF) $(SRAM_LIBS_SS) $(SRAM_LIBS_FF)
+FLOW := flow/lib.tcl flow/$(DESIGN)/setup.tcl
+
+# a stage's console output goes to its log folder, and its tail to the terminal when it fails
+run = $(1) > $(BUILD)/logs/$(2).out 2>&1 || { tail -n 30 $(BUILD)/logs/$(2).out; exit 1; }
+
+# A stage reruns when the hash of its inputs and settings changes, whatever the files' dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(2); sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+SYNTH_INPUTS := $(RTL) flow/synth.tcl flow/abc.script flow/$(DESIGN)/setup.tcl $(STD_LIBS_SS) $(SRAM_LIBS_SS)
+$(BUILD)/stamps/synth: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(SYNTH_INPUTS),'LANES=$(LANES)' '$(RTL)')
+
+$(BUILD)/1_synth.v: $(BUILD)/stamps/synth
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(call run,$(YOSYS) -q -l $(BUILD)/logs/1_synth.log -c flow/synth.tcl,1_synth)
+	@grep -A12 "^synthesized" $(BUILD)/reports/1_synth_area.txt
+
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/floorplan.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pins.tcl \
+  flow/$(DESIGN)/pdn.tcl \
+  constraints/func.sdc $(FLOW) $(LIBS)
+$(BUILD)/stamps/floorplan: $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),'LANES=$(LANES)' 'NUM_THREADS=$(NUM_THREADS)')
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/stamps/floorplan
+	$(call run,$(OPENROAD) -log $(BUILD)/logs/2_floorplan.log flow/floorplan.tcl,2_floorplan)
+	@cat $(BUILD)/reports/2_floorplan.txt
+
+GLOBAL_INPUTS := $(BUILD)/2_floorplan.odb flow/global_place.tcl flow/$(DESIGN)/pins.tcl constraints/func.sdc $(FLOW) $(LIBS)
+$(BUILD)/stamps/global: $(GLOBAL_INPUTS) FORCE
+	$(call stamp,$(GLOBAL_INPUTS),'NUM_THREADS=$(NUM_THREADS)')
+
+$(BUILD)/3_1_global.odb: $(BUILD)/stamps/global
+	$(call run,$(OPENROAD) -log $(BUILD)/logs/3_1_global.log flow/global_place.tcl,3_1_global)
+	@cat $(BUILD)/reports/3_1_global.txt
+
+PLACE_INPUTS := $(BUILD)/3_1_global.odb flow/place.tcl constraints/func.sdc $(FLOW) $(LIBS)
+$(BUILD)/stamps/place: $(PLACE_INPUTS) FORCE
+	$(call stamp,$(PLACE_INPUTS),'NUM_THREADS=$(NUM_THREADS)')
+
+$(BUILD)/3_place.odb: $(BUILD)/stamps/place
+	$(call run,$(OPENROAD) -log $(BUILD)/logs/3_place.log flow/place.tcl,3_place)
+	@cat $(BUILD)/reports/3_place.txt
+
+# layout picture, cells coloured by unit
+$(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/image.py
+	$(PYTHON_EXE) flow/image.py $(BUILD)/reports/3_place_cells.txt $@
+
+include flow/checks.mk

@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed by reading, before the RTL was written, in three passes: ordinary operation, limits with errors
+and mode changes, and the budgets. A second reading of the plan against the requirements added DR-22 to DR-24. Each
+row gives the failing case as it was found, its severity, the fix that the specification now carries, and the test
+or run that covers it. The covering runs are the testbench's ``+test=`` runs, the reference model's own tests, the
+flow's stages and the project's scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Output beats paired row r of columns c and c+1, so beat 1 held (9, 8) and (9, 9) where column order puts
+       (10, 8) and (11, 8).
+     - serious
+     - ``dof_output`` buffers 2 x 16 core pixels and sends each column top to bottom as vertical pairs.
+     - every bench run compares every output beat with the model
+   * - DR-2
+     - The column forward pass ran bottom to top. A column of zeros with state 4000 in row 31 and a = 240 gave 156
+       at core row 8, against 14 top to bottom.
+     - serious
+     - Forward passes run in increasing index, and the output buffer reverses the core rows.
+     - model test of the example, bench run ``arith`` with a bright apron row at the top and at the bottom of a tile
+   * - DR-3
+     - Software committed set A in mid-tile and wrote part of set B before the next tile's first beat, so that tile
+       used A's gain with B's focus and half of B's table.
+     - serious
+     - ``PENDING`` bit, parameter writes refused while it is set (see DR-22), immediate load when no tile is in
+       progress.
+     - bench run ``commit``, which commits and writes in every cycle around a tile start
+   * - DR-4
+     - With two stages in ``dof_coef``, beat 511 took its radius from the old focus and its table entry from the new
+       table.
+     - serious
+     - The first beat after a commit waits until ``dof_coef`` has drained, then the active copy loads.
+     - bench run ``commit``, checked against the model tile by tile
+   * - DR-5
+     - One idle cycle of ``pix_in_valid`` at beat (3, 10) stepped an ungated state from 800 to 1200 (a = 128,
+       x = 1600).
+     - serious
+     - The x, a, K and state registers sit behind the lane half's clock gate with an enable registered a cycle
+       ahead. Backward passes and column lanes drain without new input.
+     - bench runs ``stalls`` with random ``pix_in_valid`` gaps and random ``pix_out_ready``
+   * - DR-6
+     - A gate closed during reset left the active copy at random values in gate-level simulation, so the first tile
+       after reset was blurred.
+     - serious
+     - ``dof_clock_gate`` opens while its domain is in reset, and the minimum reset length counts the gate's latch
+       phase.
+     - reset runs on the netlists from random starts and from all ones (signoff gatesim), four-state reset check
+   * - DR-7
+     - With the through-bus valid flops on ``core_rst_n``, a reset of N cycles lost about N/2 noise-reducer writes.
+     - serious
+     - The through-bus has its own reset, ``fabric_rst_n``, and neither block reset touches it.
+     - bench run ``core_reset``, which checks every through-bus transfer in order while the core is reset
+   * - DR-8
+     - With no framing signal, a reset at beat 200 made the upstream's beat 201 count as beat 0.
+     - serious
+     - ``pix_in_first`` frames the input, beats after a reset are dropped until it, and ``pix_out_first`` and
+       ``pix_out_last`` frame the output.
+     - bench run ``core_reset``, a core reset at a random beat with an access in the first cycle after release
+   * - DR-9
+     - Four banks with halos and two 14 um channels need about 111 um of the 220 um width, which left the west
+       region at 61% density.
+     - serious
+     - Regions sized from the macros (54, 111 and 54 um), the sequencer, registers, parameters and table in the
+       north band, and a density check at the first placement.
+     - floorplan check in CI, west-region density in the placement report
+   * - DR-10
+     - The SRAM clocks ran every cycle, about 2.2 mW a pin at 800 MHz in idle as in full load.
+     - serious
+     - A clock gate on each SRAM clock pin, enabled by its access.
+     - power-ratio script, which reports SRAM clock power beside the standard-cell figures
+   * - DR-11
+     - With gates only at the leaves, the tree and the through-bus at half duty gave a quarter-load ratio of 44 to
+       50%.
+     - serious
+     - Two levels of clock gating with one gate per region near the root, gated SRAM clocks, and both ratios
+       measured on the synthesized netlist before the floorplan is frozen.
+     - power-ratio script on the synthesized and the routed netlist
+   * - DR-12
+     - Rounding each product alone gives 2 for a = 128 and x = y = 1, and overflows 12 bits at x = y = 4095.
+     - minor
+     - One half-up rounding of the exact sum, stated as the plan's reading.
+     - model tests at the extremes
+   * - DR-13
+     - The state never exceeds 4092, so the output saturation is unreachable.
+     - minor
+     - The saturation stays, with a coverage exclusion that gives this bound.
+     - model test of the bound, coverage exclusion
+   * - DR-14
+     - The reversal SRAMs have a small margin between the backward read of a word and its overwrite.
+     - minor
+     - The plan states the rule and its margin, and the SRAM wrapper asserts that a read and a write of one address
+       never meet.
+     - assertion in ``dof_sram_2p64x64``, active in every bench run
+   * - DR-15
+     - Commit and done crossed between the clocks as one-cycle pulses, which can be seen twice or missed.
+     - minor
+     - Both cross as levels in a four-phase handshake.
+     - bench runs ``commit`` and ``cfg_reset``
+   * - DR-16
+     - The clock ports were taken as skew-free, but the SoC's divider delays ``cfg_clk``.
+     - minor
+     - The integration notes give a skew budget, and the SDC adds it as inter-clock uncertainty.
+     - ``func`` SDC, timing runs in ``func``
+   * - DR-17
+     - A core reset alone left the active copy at zeros while the programmed copy kept the committed set.
+     - minor
+     - Superseded by DR-23. The core reset leaves the active copy at the reset set until software commits again.
+     - bench run ``core_reset``
+   * - DR-18
+     - Port budgets applied in ``func`` only, so ``shift`` left ports unconstrained.
+     - minor
+     - The ``shift`` SDC constrains every port itself.
+     - ``signoff run --early`` in CI, which checks that every endpoint is constrained in both modes
+   * - DR-19
+     - Kit facts about the SRAM views were wrong. The ``fakeregfile_64x64`` Liberty is two-port but typical only,
+       and only its model has the wrong ports.
+     - minor
+     - The project writes both models and the SS and FF views, by committed scripts, as estimates.
+     - signoff check ``macros`` (LEF, Liberty and model agree on pins)
+   * - DR-20
+     - ``LANES = 1`` did not fit its reversal SRAM, since interleaved rows with a ping-pong need 128 words.
+     - minor
+     - The single lane alternates its address order every row pair, so 64 words suffice.
+     - synthesis at ``LANES = 1``
+   * - DR-21
+     - Small figures were off: the loop budget, the quarter-load interval and the side of the pixel output pins.
+     - minor
+     - The loop budget is 1.04 ns, quarter load is a tile every 3,268 cycles, and the pixel output pins lie east of
+       the banks.
+     - bench run ``quarter_load``, floorplan check in CI
+   * - DR-22
+     - At bring-up, with ``cfg_rst_n`` released and ``core_rst_n`` still low, a commit sets ``PENDING`` that only the
+       core domain can clear. A parameter write held with ``axi_awready`` low then never completes, and a CPU that
+       must release the core reset deadlocks. A commit in mid-tile with the output stalled blocks the bus the same
+       way.
+     - serious
+     - No access is ever held. While ``PENDING`` is set, a parameter write completes with ``SLVERR`` and leaves the
+       register unchanged, and software polls ``PENDING``.
+     - bench run ``core_reset``, which commits and writes with the core held in reset
+   * - DR-23
+     - Set A is active and software has written part of set B without a commit. A core reset alone that requests a
+       load would then activate B's focus and half of B's table with A's other entries.
+     - serious
+     - A core reset returns the active copy to the reset set and requests no load. Software commits again.
+     - bench run ``core_reset``, which resets with a partly written set
+   * - DR-24
+     - A reset asserted asynchronously close to an edge reaches the programmed copy's flops and the commit flop on
+       different edges, so the core can load a mixture. It can also make ``pix_out_valid`` or a clock-gate enable
+       change inside its setup window.
+     - serious
+     - Each reset passes its synchronizer as data, so assertion is synchronous too, and the minimum reset length
+       counts the two stages.
+     - bench run ``cfg_reset`` at random phases with a commit pending, signoff check ``crossings``

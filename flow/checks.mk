@@ -1,0 +1,52 @@
+# project checks, CI and sign-off
+
+SIGNOFF     := signoff run signoff/$(DESIGN).toml
+CHECK_SETTINGS := flow/lib.tcl flow/$(DESIGN)/setup.tcl flow/floorplan.tcl flow/global_place.tcl flow/place.tcl
+
+.PHONY: views model-test cases-check function early check-floorplan report-placement power-ratios reset-xcheck \
+  scan-shift check-faults ci
+
+views: $(VIEW_FILES)
+
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+
+# the committed cases must be what the generator writes
+cases-check:
+	@mkdir -p $(BUILD)/cases
+	$(PYTHON) model/make_cases.py --out $(BUILD)/cases
+	diff -r -q tests/cases $(BUILD)/cases
+
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function -j 4
+
+early: $(BUILD)/3_place.odb
+	$(SIGNOFF) --early $< --out build/signoff/early
+
+check-floorplan: $(BUILD)/3_place.odb
+	ODB=$< REGIONS=$(BUILD)/regions.tcl SETTINGS="$(CHECK_SETTINGS)" $(OPENROAD) scripts/check_floorplan.tcl
+
+report-placement: $(BUILD)/3_place.odb
+	ODB=$< REGIONS=$(BUILD)/regions.tcl $(OPENROAD) scripts/report_placement.tcl
+
+power-ratios: $(BUILD)/1_synth.v $(VIEW_FILES)
+	$(PYTHON) scripts/power_ratios.py --netlist $< --work $(BUILD)/power
+
+reset-xcheck: $(BUILD)/1_synth.v
+	$(PYTHON) scripts/reset_xcheck/run.py --netlist $< --work $(BUILD)/reset_xcheck
+
+scan-shift: $(BUILD)/3_place.odb
+	$(PYTHON) scripts/scan_shift/run.py --netlist $(BUILD)/3_place.v --work $(BUILD)/scan_shift
+
+check-faults: $(BUILD)/3_place.odb $(BUILD)/1_synth.v $(VIEW_FILES)
+	ODB=$< REGIONS=$(BUILD)/regions.tcl SETTINGS="$(CHECK_SETTINGS)" WORK_DIR=$(BUILD)/checks \
+	  $(PYTHON) tests/checks/run_faults.py
+	$(PYTHON) tests/checks/reset_xcheck_faults.py --netlist $(BUILD)/1_synth.v --work $(BUILD)/reset_xcheck_faults
+	$(PYTHON) tests/checks/scan_shift_faults.py --netlist $(BUILD)/3_place.v --work $(BUILD)/scan_shift_faults
+
+# continuous integration, each step's verdict counted on the last line
+CI_STEPS := model-test cases-check function place early check-floorplan report-placement reset-xcheck scan-shift \
+  check-faults
+
+ci:
+	scripts/ci.sh $(CI_STEPS)

@@ -1,0 +1,340 @@
+set platform $::env(PLATFORM)
+set build $::env(BUILD)
+set corners {ss ff}
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc dbu {microns} {
+  return [ord::microns_to_dbu $microns]
+}
+
+proc read_physical {} {
+  global platform
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro {fakeram_256x128 fakeregfile_64x64} {
+    read_lef $platform/lef/$macro.lef
+  }
+}
+
+# The standard cells come first, so that the SDC is read in their ps and fF.
+proc read_libraries {} {
+  global corners
+
+  # The kit's SIMPLE views carry arcs from output pins (STA-1212), and its newer RVT FF view adds unconditional
+  # XOR and half-adder arcs beside the conditional ones that the SS view shares (STA-1111).
+  suppress_message STA 1212
+  suppress_message STA 1111
+  define_corners {*}$corners
+  foreach corner $corners {
+    set upper [string toupper $corner]
+    foreach lib [concat $::env(STD_LIBS_$upper) $::env(SRAM_LIBS_$upper)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Flops without a scan twin, latches and the narrow xp cells stay out of every step.
+proc set_cell_usage {} {
+  set_dont_use [get_lib_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL*}]
+}
+
+proc set_wire_parasitics {} {
+  global platform
+  source $platform/setRC.tcl
+
+  # the kit gives M8 and M9 no resistance, which stops the drop analysis (PSM-0021)
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+
+  # clock wires are estimated as M5 (19 ohm/um), the layer planned for the tree, not at the kit's 51 ohm/um average
+  set_wire_rc -clock -layer M5
+}
+
+# Any warning while the SDC is read (an object that is not found, an empty list) stops the flow.
+proc read_constraints {file} {
+  set ::flow_scan_free 1
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $file} result]
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  if {$failed} {
+    error "$file: $result"
+  }
+  if {[regexp {\[WARNING [A-Z]+-[0-9]+\][^\n]*} $messages line]} {
+    error "$file: $line"
+  }
+}
+
+proc check_constraints {} {
+  sta::redirect_string_begin
+  check_setup -verbose
+  set report [sta::redirect_string_end]
+  puts -nonewline $report
+  if {[regexp -nocase {warning[^\n]*} $report line]} {
+    error "check_setup: $line"
+  }
+}
+
+proc load_stage {odb} {
+  read_libraries
+  read_db $odb
+  set_cell_usage
+  set_wire_parasitics
+  read_constraints constraints/func.sdc
+}
+
+# instances of one unit, found by the instance path that synthesis kept in every cell name
+proc unit_instances {unit} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "(^|\\.)[string map {. \\.} $unit]\\." [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc is_flop {inst} {
+  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+
+proc is_macro {inst} {
+  return [[$inst getMaster] isBlock]
+}
+
+# The clock port behind a register pin, traced back through clock gates, buffers and inverters.
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc box_size {box} {
+  return [list [microns [expr {[$box xMax] - [$box xMin]}]] [microns [expr {[$box yMax] - [$box yMin]}]]]
+}
+
+proc area_of {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc standard_cells {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isEndCap] && [$master getType] ne "CORE_WELLTAP"} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# summary lines that every stage writes to its report
+proc report_summary {file stage {timing 1}} {
+  global corners
+  set block [ord::get_db_block]
+  lassign [box_size [$block getCoreArea]] core_width core_height
+  lassign [box_size [$block getDieArea]] die_width die_height
+  set core_area [expr {$core_width * $core_height}]
+  set cells [standard_cells]
+  set macros {}
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[is_macro $inst]} {
+      lappend macros $inst
+    } elseif {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+      lappend taps $inst
+    }
+  }
+  set cell_area [area_of $cells]
+  set used [expr {$cell_area + [area_of $macros] + [area_of $taps]}]
+  set slvt 0
+  foreach inst $cells {
+    if {[string match *_SL [[$inst getMaster] getName]]} {
+      incr slvt
+    }
+  }
+  set channel [open $file w]
+  puts $channel "$stage"
+  puts $channel [format "  die            %.2f x %.2f um" $die_width $die_height]
+  puts $channel [format "  core           %.2f x %.2f um" $core_width $core_height]
+  puts $channel [format "  cells          %d (%.1f um2, SLVT %.1f%%)" [llength $cells] $cell_area [expr {100.0 * $slvt / max(1, [llength $cells])}]]
+  puts $channel [format "  macros         %d" [llength $macros]]
+  puts $channel [format "  utilization    %.1f%% (cells, taps and macros over the core)" [expr {100.0 * $used / $core_area}]]
+  if {$timing} {
+    foreach corner $corners {
+      set wns [expr {1e12 * [sta::worst_slack_scene $corner max]}]
+      set tns [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]}]
+      puts $channel [format "  setup %-2s       worst slack %.1f ps, TNS %.1f ps" $corner $wns $tns]
+    }
+  }
+  close $channel
+}
+
+# Every macro is placed and fixed inside the core, on the manufacturing grid, upright or mirrored, and apart.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![is_macro $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      error "macro $name is not fixed"
+    }
+    if {[$inst getOrient] ni {R0 MY}} {
+      error "macro $name stands in [$inst getOrient]"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      error "macro $name is off the manufacturing grid"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro $name lies outside the core"
+    }
+    foreach other $boxes {
+      lassign $other other_name x0 y0 x1 y1
+      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        error "macro $name overlaps $other_name"
+      }
+    }
+    lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# every supply pin of every instance on its net
+proc check_supplies {} {
+  set missing 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      if {$net eq "NULL" || [$net getName] ne $expected} {
+        puts "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
+        incr missing
+      }
+    }
+  }
+  if {$missing} {
+    error "$missing supply pins are not on their net"
+  }
+}
+
+# The region boxes are kept on the block, so that every later stage can report on them.
+proc region_boxes {} {
+  set property [odb::dbStringProperty_find [ord::get_db_block] flow_regions]
+  if {$property eq "NULL"} {
+    error "the block has no region boxes"
+  }
+  return [$property getValue]
+}
+
+# free area of each placement region and the cells placed in it, returned as a density for each region
+proc report_regions {file} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set channel [open $file a]
+  set densities [dict create]
+  dict for {name box} [region_boxes] {
+    lassign $box x0 y0 x1 y1
+    set blocked 0.0
+    set placed 0.0
+    foreach inst [$block getInsts] {
+      set bbox [$inst getBBox]
+      if {[is_macro $inst]} {
+        set ax0 [expr {max($x0, [microns [$bbox xMin]] - $macro_halo)}]
+        set ay0 [expr {max($y0, [microns [$bbox yMin]] - $macro_halo)}]
+        set ax1 [expr {min($x1, [microns [$bbox xMax]] + $macro_halo)}]
+        set ay1 [expr {min($y1, [microns [$bbox yMax]] + $macro_halo)}]
+        if {$ax1 > $ax0 && $ay1 > $ay0} {
+          set blocked [expr {$blocked + ($ax1 - $ax0) * ($ay1 - $ay0)}]
+        }
+      } elseif {[$inst isPlaced]} {
+        set cx [microns [expr {([$bbox xMin] + [$bbox xMax]) / 2}]]
+        set cy [microns [expr {([$bbox yMin] + [$bbox yMax]) / 2}]]
+        if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} {
+          set placed [expr {$placed + [area_of [list $inst]]}]
+        }
+      }
+    }
+    set free [expr {($x1 - $x0) * ($y1 - $y0) - $blocked}]
+    puts $channel [format "  region %-6s  %.1f x %.1f um, %.0f um2 free, cells placed in it %.0f um2, density %.1f%%" \
+      $name [expr {$x1 - $x0}] [expr {$y1 - $y0}] $free $placed [expr {100.0 * $placed / $free}]]
+    dict set densities $name [expr {$placed / $free}]
+  }
+  close $channel
+  return $densities
+}
+
+# one line per placed cell, named by its unit, for the layout picture
+proc write_cell_boxes {file units} {
+  set block [ord::get_db_block]
+  set channel [open $file w]
+  lassign [box_size [$block getDieArea]] width height
+  puts $channel "die 0 0 $width $height"
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP" || ![$inst isPlaced]} {
+      continue
+    }
+    set name other
+    if {[$master isBlock]} {
+      set name macro
+    } else {
+      foreach unit $units {
+        if {[regexp "(^|\\.)$unit\\." [$inst getName]]} {
+          set name $unit
+          break
+        }
+      }
+    }
+    set box [$inst getBBox]
+    puts $channel "$name [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]"
+  }
+  close $channel
+}

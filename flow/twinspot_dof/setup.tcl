@@ -1,0 +1,37 @@
+set design_name twinspot_dof
+set lanes $::env(LANES)
+
+# synthesis
+set flattened_modules {dof_clock_gate dof_sync}
+set core_period_ps 1250
+
+# macros
+set bank_master fakeram_256x128
+set reversal_master fakeregfile_64x64
+set macro_halo 2.0
+
+# outline
+set utilization 0.52
+set core_margin 2.16
+
+# Each facing channel keeps 14 um of rows between the two halos, the shortest row that still gets its taps.
+set channel_rows 14.0
+
+# units of each placement region
+set lane_indices [expr {$lanes == 2 ? {0 1} : {0}}]
+set reset_synchronizers {u_core_reset_sync u_cfg_reset_sync u_fabric_reset_sync}
+set region_units [dict create \
+  west [concat u_input u_coef [lmap lane $lane_indices {string cat u_row_lane_ $lane}]] \
+  middle {u_transpose} \
+  north [concat u_sequencer u_regs u_params $reset_synchronizers] \
+  east [concat [lmap lane $lane_indices {string cat u_col_lane_ $lane}] u_output]]
+
+# the one density figure checked at placement
+set west_density_limit 0.60
+
+# scan
+set core_chains 15
+set cfg_chain 15
+
+# placement
+set place_density 0.62
