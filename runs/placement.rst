@@ -1,0 +1,92 @@
+Placement at 800 MHz
+====================
+
+These runs take the full design (``LANES = 2``) from synthesis through the floorplan, scan swap, global placement
+with chains stitched by location, repair and detailed placement. Timing is read at the end of ``make place`` with
+ideal clocks, in ``func``, at SS with scan flops, clock gates, 5% OCV on cells and nets, 10% on the SRAM macros and
+30 ps setup uncertainty. The limit for this stage is a worst slack of -62 ps (5% of the period).
+
+P1, first placement
+-------------------
+
+The first complete placement missed setup by 207.6 ps. From the run's report::
+
+    cells          47730 (6614.2 um2, SLVT 7.1%)
+    utilization    55.3% (cells, taps and macros over the core)
+    setup ss       worst slack -207.6 ps, TNS -3202.4 ps
+    setup ff       worst slack 412.6 ps, TNS 0.0 ps
+    region west    53.8 x 109.6 um, 5135 um2 free, cells placed in it 2912 um2, density 56.7%
+
+The ten worst paths all ended in the precomputed term K of a recursion, or in the backward loop. The worst ran from
+a column lane's row register through an inverter of the RVT library that drove seven loads at 312.7 ps of slew,
+then through the 9 x 12 product into ``k[19]``::
+
+    lane_1.u_col_lane_1.row_word[36]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)          93.7   93.7
+    lane_1.u_col_lane_1.cell_51/Y (INVx1_ASAP7_75t_R)                          160.0  253.7
+    ...
+    lane_1.u_col_lane_1.channels[0].u_forward.k[19]$_DFF_P_/D                          1403.5
+    slack (VIOLATED)                                                                   -207.6
+
+The backward loop of a row lane (``a[6]`` to ``y[11]``) missed by 128.1 ps along the same kind of weak, heavily
+loaded gates. The paths were not long in logic, so the cause was the repair rather than the RTL.
+
+P2 and P3, repair reworked
+--------------------------
+
+The placement script was reworked before P2. ``repair_design`` now runs first and buffers the scan enable's tree
+together with every other slew and fanout fault, ``repair_timing`` then works on both corners with all three
+threshold voltages, and both repairs run once more after legalization. The synthesis and global placement scripts
+changed in the same interval, so these runs do not separate the effect of each change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cells
+     - utilization
+     - WNS at SS
+     - TNS at SS
+     - WNS at FF
+     - west region
+   * - P1
+     - 47,730
+     - 55.3%
+     - -207.6 ps
+     - -3,202.4 ps
+     - 412.6 ps
+     - 56.7%
+   * - P2
+     - 47,743
+     - 55.3%
+     - 7.6 ps
+     - 0
+     - 397.8 ps
+     - 57.6%
+   * - P3
+     - 47,710
+     - 55.3%
+     - 7.2 ps
+     - 0
+     - 412.9 ps
+     - 57.8%
+
+In P3, ``repair_timing`` started from -68.0 ps after ``repair_design``, with the scan enable pins of the
+through-bus and of the row lanes worst, and ended with the K term of a column lane's backward recursion worst::
+
+    [INFO RSZ-0094] Found 146 endpoints with setup violations.
+         final |  3 |  6 |  0 |  0 |  0 |  -0.0% |  1.860 | ... | lane_1.u_col_lane_1.channels\[1\].u_backward.k\[19\]$_DFF_P_/D
+
+A trial global route of P3 left no overflow and used 11.6% of the tracks::
+
+    Total          4323410        501502           11.60%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 368674 um
+
+What remains
+------------
+
+The margin of 7.2 ps is thin, and the clock tree will take part of it. The K term is computed from the lane's shared
+operand registers in the cycle before the loop, so each operand register drives three channels and the product in
+one cycle. Duplicating the operand registers per channel, or registering x and a in each channel before the product,
+would give that path about a gate of margin without changing the latency. Hold at FF before the tree was -4.9 ps on
+``u_params.commit_done`` to ``u_regs.done_seen`` (a path between the clocks, with 50 ps of hold uncertainty) and
+-13.5 ps on the SRAM address pins. Both are left to hold repair after the clock tree.
