@@ -1,0 +1,72 @@
+Runs
+====
+
+Each run below took the full design (``LANES = 2``) as far as the stage named. Timing is setup in ``func`` at SS
+with ideal clocks until the clock tree exists, and hold is at FF. Area is the placed standard-cell area, with the
+core's size. The records beside this table give the tool's lines, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - S1
+     - 259049b
+     - synthesis at ``LANES`` 2 and 1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5,897 and 4,057 um2
+     - ``synthesis_lanes.rst``
+   * - P1
+     - none (flow not yet committed)
+     - placement
+     - -207.6 ps
+     - -3,202.4 ps
+     - not read
+     - not read
+     - 
+     - 6,614 um2 in 218.97 x 109.62 um
+     - ``placement.rst``
+   * - P2
+     - none (flow not yet committed)
+     - placement
+     - 7.6 ps
+     - 0
+     - not read
+     - not read
+     - 
+     - 6,618 um2 in 218.97 x 109.62 um
+     - ``placement.rst``
+   * - P3
+     - 259049b, before the routing layers moved to the floorplan
+     - placement, trial global route
+     - 7.2 ps
+     - 0
+     - -13.5 ps before hold repair
+     - 0
+     - 
+     - 6,608 um2 in 218.86 x 109.62 um
+     - ``placement.rst``
+   * - W1
+     - 259049b
+     - power ratios on P3's synthesized netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``power_synthesis.rst``
+
+Empty cells are figures that the stage does not give. No run has reached detailed routing, so no DRC count exists.
