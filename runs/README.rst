@@ -58,6 +58,16 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 6,608 um2 in 218.86 x 109.62 um
      - ``placement.rst``
+   * - P4
+     - cc98e54, the CI script on a clean clone
+     - placement
+     - 7.7 ps
+     - 0
+     - not read
+     - not read
+     - 
+     - 6,606 um2 in 218.86 x 109.62 um
+     - ``placement.rst``
    * - W1
      - 259049b
      - power ratios on P3's synthesized netlist

@@ -81,6 +81,45 @@ A trial global route of P3 left no overflow and used 11.6% of the tracks::
     Total          4323410        501502           11.60%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 368674 um
 
+P4, the CI script on a clean clone
+----------------------------------
+
+P4 is ``.ci/run`` on a fresh clone of commit cc98e54, with an empty build folder and an empty home. The floorplan
+now keeps the routing layers in the database before global placement. The result equals P3 within a few cells::
+
+    cells          47704 (6606.1 um2, SLVT 7.2%)
+    utilization    55.3% (cells, taps and macros over the core)
+    setup ss       worst slack 7.7 ps, TNS 0.0 ps
+    setup ff       worst slack 412.8 ps, TNS 0.0 ps
+    region west    53.8 x 109.6 um, 5129 um2 free, cells placed in it 2966 um2, density 57.8%
+
+The project's placement report and floorplan check on the same database::
+
+    slvt_pct 7.24
+    gated_flop_pct 99.45
+    west_density_pct 57.91
+    cells_in_keepouts 0
+    bank_channel_um 18.16
+    bank_channel_um 18.11
+    pins_misplaced 0
+    scan_flops_chained 5831
+    floorplan PASS
+
+The scan shift simulation pushed a pattern through all 16 chains of the placed netlist, and the four-state reset check
+passed on the synthesized netlist. ``signoff run --early`` on this database failed its ``sdc`` check, because no
+port entry of the configuration gave budgets for the scan ports, for ``shift`` or for the ports' driver and load::
+
+    FAIL  sdc          13 of 21 items passed, 72 s
+            fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 12 more: no [[timing.port]] gives input_ns
+
+The configuration now states them, as the SDC already applies them (half the clock's period for the scan ports in
+``func``, 2.5 ns for every port in ``shift``, a ``BUFx4_ASAP7_75t_L`` driver and 3 fF). The early run on the same
+database then passed every check that it makes::
+
+    PASS  constrained  19 of 19 items passed, 69 s
+    PASS  exceptions   3 of 3 items passed, 69 s
+    PASS  sdc          21 of 21 items passed, 71 s
+
 What remains
 ------------
 

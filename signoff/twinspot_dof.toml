@@ -21,6 +21,26 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { slow = "build/views/fakeregfile_64x64_ss.lib", typical = "build/views/fakeregfile_64x64_tt.lib", fast = "build/views/fakeregfile_64x64_ff.lib" }
 model = ["macros/fakeregfile_64x64.v"]
 
+# The specification budgets the functional ports only. The scan ports get half of their clock's period in func,
+# every port a quarter of the 10 ns scan period in shift, and every port the driver and load of the integration
+# notes.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
