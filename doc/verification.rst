@@ -109,3 +109,22 @@ What is not run yet
 Coverage, gate-level simulation and every check that needs a routed layout are not run. The four-state reset check
 covers one reset sequence (all three resets from time zero) and not a reset alone in mid-traffic. The scan shift
 simulation tests shift only, not capture.
+
+Known weaknesses
+----------------
+
+* The assertion on the spacing of row backward passes in ``dof_sequencer`` fires at 1 ns when the RTL starts with
+  every flop at one, because its ``disable iff`` follows the synchronized reset, which is not yet low. The bench
+  starts from zeros, and the netlists carry no assertions, so no check sees it.
+* ``axi_awready`` and ``axi_wready`` depend combinationally on ``axi_awvalid`` and ``axi_wvalid``, which AXI allows.
+  The path from those inputs to those outputs has about 0.47 ns of the 2.5 ns period once both 1.0 ns budgets are
+  taken.
+* The clock gate of through-bus stage 1 is enabled directly by ``through_in_valid``, and the input beat gate of
+  ``dof_input`` by ``pix_in_valid``, so those gate enables come from ports rather than registers.
+* The K term of each recursion is the worst path at placement, with 7.7 ps of setup margin before the clock tree.
+* Before hold repair, the path from ``u_params.commit_done`` to ``u_regs.done_seen`` misses hold at FF by 4.9 ps,
+  because it crosses between the clocks and carries 50 ps of hold uncertainty.
+* ``u_regs.done_seen`` has no reset, so ``PENDING`` can read 1 for a cycle or two after a configuration reset while
+  the core's acknowledgement falls. The bench's reset runs accept this.
+* The bench needs ``/*verilator unroll_disable*/`` on its loops, because without them Verilator took over 20
+  minutes to build it.
