@@ -108,6 +108,35 @@ $(BUILD)/3_place.odb: $(BUILD)/stamps/place
 	$(call run,$(OPENROAD) -log $(BUILD)/logs/3_place.log flow/place.tcl,3_place)
 	@cat $(BUILD)/reports/3_place.txt
 
+.PHONY: cts global-route route
+cts: $(BUILD)/4_cts.odb
+global-route: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_route.odb
+
+CTS_INPUTS := $(BUILD)/3_place.odb flow/cts.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
+$(BUILD)/stamps/cts: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS),'NUM_THREADS=$(NUM_THREADS)')
+
+$(BUILD)/4_cts.odb: $(BUILD)/stamps/cts
+	$(call run,$(OPENROAD) -log $(BUILD)/logs/4_cts.log flow/cts.tcl,4_cts)
+	@cat $(BUILD)/reports/4_cts.txt
+
+GRT_INPUTS := $(BUILD)/4_cts.odb flow/route.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
+$(BUILD)/stamps/grt: $(GRT_INPUTS) FORCE
+	$(call stamp,$(GRT_INPUTS),'NUM_THREADS=$(NUM_THREADS)')
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/stamps/grt
+	$(call run,ROUTE_STEP=global $(OPENROAD) -log $(BUILD)/logs/5_1_grt.log flow/route.tcl,5_1_grt)
+	@cat $(BUILD)/reports/5_1_grt.txt
+
+ROUTE_INPUTS := $(BUILD)/5_1_grt.odb flow/route.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
+$(BUILD)/stamps/route: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_INPUTS),'NUM_THREADS=$(NUM_THREADS)')
+
+$(BUILD)/5_route.odb: $(BUILD)/stamps/route
+	$(call run,ROUTE_STEP=detail $(OPENROAD) -log $(BUILD)/logs/5_route.log flow/route.tcl,5_route)
+	@cat $(BUILD)/reports/5_route.txt
+
 # layout picture, cells coloured by unit
 $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/image.py
 	$(PYTHON_EXE) flow/image.py $(BUILD)/reports/3_place_cells.txt $@

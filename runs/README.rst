@@ -68,6 +68,26 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 6,606 um2 in 218.86 x 109.62 um
      - ``placement.rst``
+   * - C1
+     - the commit that adds the clock tree stage, on the placement of 07:56
+     - clock tree
+     - 9.9 ps
+     - 0
+     - 3.4 ps
+     - 
+     - 
+     - 7,447 um2
+     - ``clock_tree.rst``
+   * - G1
+     - as C1
+     - global route
+     - -158.7 ps
+     - -2,572.8 ps
+     - -202.2 ps
+     - 0
+     - 
+     - 7,535 um2
+     - ``clock_tree.rst``
    * - W1
      - 259049b
      - power ratios on P3's synthesized netlist
@@ -79,4 +99,4 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - ``power_synthesis.rst``
 
-Empty cells are figures that the stage does not give. No run has reached detailed routing, so no DRC count exists.
+Empty cells are figures that the stage does not give. No run has finished detailed routing, so no DRC count exists.

@@ -1,0 +1,89 @@
+source flow/lib.tcl
+source flow/twinspot_dof/setup.tcl
+source flow/twinspot_dof/clock.tcl
+load_stage $build/3_place.odb
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+
+# An SRAM clock pin takes 25 fF, which its ICGx1 gate drives with a slew of over 200 ps at the slow corner. A tree
+# buffer beside each pin keeps the slew of the SRAM clocks with that of the registers.
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $sram_clock_pins $master]} {
+    continue
+  }
+  foreach pin [dict get $sram_clock_pins $master] {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "cts: [$inst getName]/$pin has no clock"
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -net [$net getName] -buffer_cell $sram_clock_buffer -buffer_name [$inst getName].${pin}_buffer \
+      -location [list [microns $x] [microns $y]]
+    incr sram_buffers
+  }
+}
+puts "cts: $sram_buffers SRAM clock buffers"
+
+detailed_placement
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# cfg_clk against core_clk
+# The cfg_clk tree is a fraction of the core_clk tree, so its registers would be clocked long before the core's.
+# Buffers at its root bring both means together at the slow corner, so that the paths between the clocks see
+# only the 40 ps port budget that the SDC adds.
+set delay_count 0
+for {set attempt 0} {$attempt < 40} {incr attempt} {
+  set core_mean [mean_clock_arrival core_clk ss]
+  set cfg_mean [mean_clock_arrival cfg_clk ss]
+  set difference [expr {$core_mean - $cfg_mean}]
+  puts [format "cts: mean arrival at ss, core_clk %.1f ps, cfg_clk %.1f ps" $core_mean $cfg_mean]
+  if {$difference <= $clock_match_ps} {
+    break
+  }
+  set port [$block findBTerm cfg_clk]
+  set box [$port getBBox]
+  insert_buffer -net [[$port getNet] getName] -buffer_cell $clock_delay_buffer -buffer_name clock_match_$delay_count \
+    -location [list [microns [$box xMin]] [microns [$box yMin]]]
+  incr delay_count
+  estimate_parasitics -placement
+}
+if {abs($difference) > $clock_match_ps} {
+  error "cts: cfg_clk is [format %.1f $difference] ps from core_clk after $delay_count buffers"
+}
+puts "cts: $delay_count buffers at the clock roots"
+detailed_placement
+estimate_parasitics -placement
+
+# Port delays follow the tree from here on.
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $setup_margin_ps -verbose
+repair_timing -hold -hold_margin $hold_margin_ps -verbose
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+check_constraints
+write_db $build/4_cts.odb
+write_verilog $build/4_cts.v
+report_summary $build/reports/4_cts.txt "clock tree"
+report_clock_figures $build/reports/4_cts.txt
+
+report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $build/reports/4_cts_paths.txt
+foreach corner $corners {
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded -digits 1 \
+    >> $build/reports/4_cts_paths.txt
+}
+report_cts -out_file $build/reports/4_cts_tree.txt

@@ -1,0 +1,82 @@
+source flow/lib.tcl
+source flow/twinspot_dof/setup.tcl
+source flow/twinspot_dof/clock.tcl
+set step $::env(ROUTE_STEP)
+
+# port delays follow the tree
+set ::clock_tree_built 1
+
+if {$step eq "global"} {
+  load_stage $build/4_cts.odb
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+
+  pin_access
+  global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_1_grt_congestion.rpt -verbose
+
+  # slew and timing on the routed estimates, with the moved cells routed again
+  estimate_parasitics -global_routing
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin_ps -verbose
+  repair_timing -hold -hold_margin $hold_margin_ps -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt
+  check_placement -verbose
+
+  # ASAP7 has neither antenna rules nor a diode cell, so the check finds nothing to repair.
+  if {[check_antennas]} {
+    error "global route: antenna violations, and the kit has no diode to repair them"
+  }
+
+  estimate_parasitics -global_routing
+  check_constraints
+  write_db $build/5_1_grt.odb
+  write_guides $build/5_1_grt.guide
+  report_summary $build/reports/5_1_grt.txt "global route"
+  report_clock_figures $build/reports/5_1_grt.txt
+  report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 1 > $build/reports/5_1_grt_paths.txt
+  foreach corner $corners {
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 1 >> $build/reports/5_1_grt_paths.txt
+  }
+} elseif {$step eq "detail"} {
+  load_stage $build/5_1_grt.odb
+  set_routing_layers -signal M2-M7 -clock M4-M7
+
+  detailed_route -output_drc $build/reports/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -drc_report_iter_step 5 -verbose 1
+  if {![design_is_routed -verbose]} {
+    error "detailed route: some nets are not routed"
+  }
+  if {[check_antennas -report_file $build/reports/5_route_antennas.txt]} {
+    error "detailed route: antenna violations, and the kit has no diode to repair them"
+  }
+
+  # The database goes out before extraction, which drops the router's patches.
+  write_db $build/5_route.odb
+  write_def $build/5_route.def
+  write_verilog $build/5_route.v
+
+  # extracted wires at each corner
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/5_route.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build/5_route.spef
+  }
+  report_summary $build/reports/5_route.txt "detailed route"
+  report_clock_figures $build/reports/5_route.txt
+  set channel [open $build/reports/5_route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  set channel [open $build/reports/5_route.txt a]
+  puts $channel "  router violations $violations"
+  close $channel
+  report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 1 > $build/reports/5_route_paths.txt
+  foreach corner $corners {
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 1 >> $build/reports/5_route_paths.txt
+  }
+} else {
+  error "route: ROUTE_STEP is '$step', not global or detail"
+}
