@@ -51,7 +51,9 @@ Closed:
 
 Open:
 
-* clock tree, routing, GDS and the full sign-off run (`make signoff` does not exist yet)
+* clock tree, routing, GDS and the full sign-off run (`make signoff` does not exist yet). A first clock tree met
+  setup and hold, but global route left -158.7 ps of setup and -202.2 ps of hold, with the causes in
+  `runs/clock_tree.rst`
 * the RTL freeze, after the first full pass
 * the power ratios on the routed netlist, IR drop, and every layout and timing check of sign-off
 * four mutants survive because they change no port in any cycle of the bench (listed in `doc/verification.rst`)
@@ -79,6 +81,7 @@ reset check and scan shift simulation, each of whose checks is also shown failin
 | `make floorplan` | `2_floorplan.odb`, with macros, pins, taps and the power grid |
 | `make place` | `3_place.odb`, with scan chains, repaired and legal |
 | `make image` | `3_place.png` |
+| `make cts`, `make global-route`, `make route` | `4_cts.odb`, `5_1_grt.odb`, `5_route.odb`, a first attempt not yet closed |
 | `make power-ratios` | idle and quarter-load ratios on the synthesized netlist |
 | `make ci` | the checks above, ending in a line of passed and failed steps |
 
