@@ -108,17 +108,26 @@ $(BUILD)/3_place.odb: $(BUILD)/stamps/place
 	$(call run,$(OPENROAD) -log $(BUILD)/logs/3_place.log flow/place.tcl,3_place)
 	@cat $(BUILD)/reports/3_place.txt
 
-.PHONY: cts global-route route
+.PHONY: tree cts global-route route
+tree: $(BUILD)/4_1_tree.odb
 cts: $(BUILD)/4_cts.odb
 global-route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 
-CTS_INPUTS := $(BUILD)/3_place.odb flow/cts.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
+TREE_INPUTS := $(BUILD)/3_place.odb flow/cts.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
+$(BUILD)/stamps/tree: $(TREE_INPUTS) FORCE
+	$(call stamp,$(TREE_INPUTS),'NUM_THREADS=$(NUM_THREADS)')
+
+$(BUILD)/4_1_tree.odb: $(BUILD)/stamps/tree
+	$(call run,CTS_STEP=tree $(OPENROAD) -log $(BUILD)/logs/4_1_tree.log flow/cts.tcl,4_1_tree)
+	@cat $(BUILD)/reports/4_1_tree.txt
+
+CTS_INPUTS := $(BUILD)/4_1_tree.odb flow/cts.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
 $(BUILD)/stamps/cts: $(CTS_INPUTS) FORCE
 	$(call stamp,$(CTS_INPUTS),'NUM_THREADS=$(NUM_THREADS)')
 
 $(BUILD)/4_cts.odb: $(BUILD)/stamps/cts
-	$(call run,$(OPENROAD) -log $(BUILD)/logs/4_cts.log flow/cts.tcl,4_cts)
+	$(call run,CTS_STEP=repair $(OPENROAD) -log $(BUILD)/logs/4_cts.log flow/cts.tcl,4_cts)
 	@cat $(BUILD)/reports/4_cts.txt
 
 GRT_INPUTS := $(BUILD)/4_cts.odb flow/route.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
@@ -136,6 +145,38 @@ $(BUILD)/stamps/route: $(ROUTE_INPUTS) FORCE
 $(BUILD)/5_route.odb: $(BUILD)/stamps/route
 	$(call run,ROUTE_STEP=detail $(OPENROAD) -log $(BUILD)/logs/5_route.log flow/route.tcl,5_route)
 	@cat $(BUILD)/reports/5_route.txt
+
+.PHONY: finish gds
+finish: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+
+FINISH_INPUTS := $(BUILD)/5_route.odb flow/finish.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
+$(BUILD)/stamps/finish: $(FINISH_INPUTS) FORCE
+	$(call stamp,$(FINISH_INPUTS),'NUM_THREADS=$(NUM_THREADS)')
+
+$(BUILD)/6_final.odb: $(BUILD)/stamps/finish
+	$(call run,$(OPENROAD) -log $(BUILD)/logs/6_final.log flow/finish.tcl,6_final)
+	@cat $(BUILD)/reports/6_final.txt
+
+# GDS: the DEF streamed by KLayout with the platform's technology and layer map, merged with the cells' GDS. The
+# SRAM models have no layout of their own and stay empty cells. The technology file's LEF paths count from the
+# DEF's folder, so it is written there.
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS  := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
+GDS_INPUTS := $(BUILD)/6_final.odb $(GDS_CELLS) $(GDS_LEFS) $(PLATFORM)/KLayout/asap7.lyt
+
+$(BUILD)/stamps/gds: $(GDS_INPUTS) FORCE
+	$(call stamp,$(GDS_INPUTS),'GDS_ALLOW_EMPTY=fake.*')
+
+$(BUILD)/6_final.gds: $(BUILD)/stamps/gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD)
+	$(call run,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py,6_gds)
+	@grep -E "ERROR|WARNING" $(BUILD)/logs/6_gds.out || true
 
 # layout picture, cells coloured by unit
 $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/image.py

@@ -18,7 +18,7 @@ cases-check:
 	diff -r -q tests/cases $(BUILD)/cases
 
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function -j 4
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function -j 4
 
 early: $(BUILD)/3_place.odb
 	$(SIGNOFF) --early $< --out build/signoff/early
@@ -50,3 +50,22 @@ CI_STEPS := model-test cases-check function place early check-floorplan report-p
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
+
+# the project's own checks on the final layout, for make signoff
+.PHONY: signoff scan-shift-final reset-xcheck-final report-final power-ratios-final
+
+scan-shift-final: $(BUILD)/6_final.odb
+	$(PYTHON) scripts/scan_shift/run.py --netlist $(BUILD)/6_final.v --work $(BUILD)/scan_shift_final
+
+reset-xcheck-final: $(BUILD)/6_final.odb
+	$(PYTHON) scripts/reset_xcheck/run.py --netlist $(BUILD)/6_final.v --work $(BUILD)/reset_xcheck_final
+
+report-final: $(BUILD)/6_final.odb
+	ODB=$< REGIONS=$(BUILD)/regions.tcl $(OPENROAD) scripts/report_placement.tcl
+
+power-ratios-final: $(BUILD)/6_final.odb $(VIEW_FILES)
+	$(PYTHON) scripts/power_ratios.py --netlist $(BUILD)/6_final.v --spef $(BUILD)/6_final.spef \
+	  --work $(BUILD)/power_final
+
+signoff:
+	scripts/signoff.sh

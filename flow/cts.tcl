@@ -1,12 +1,19 @@
 source flow/lib.tcl
 source flow/twinspot_dof/setup.tcl
 source flow/twinspot_dof/clock.tcl
+set step $::env(CTS_STEP)
+
+if {$step eq "tree"} {
 load_stage $build/3_place.odb
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+
+# The tree builder wires sparse sinks, such as the ungated registers, to one leaf over 100 um and more. Buffers on
+# the long clock wires keep their slew with the rest of the tree.
+repair_clock_nets -max_wire_length $clock_max_wire
 
 # An SRAM clock pin takes 25 fF, which its ICGx1 gate drives with a slew of over 200 ps at the slow corner. A tree
 # buffer beside each pin keeps the slew of the SRAM clocks with that of the registers.
@@ -31,8 +38,35 @@ foreach inst [$block getInsts] {
 puts "cts: $sram_buffers SRAM clock buffers"
 
 detailed_placement
+check_placement -verbose
+write_db $build/4_1_tree.odb
+report_summary $build/reports/4_1_tree.txt "clock tree, before balancing" 0
+exit
+} elseif {$step ne "repair"} {
+  error "cts: CTS_STEP is '$step', not tree or repair"
+}
+
+load_stage $build/4_1_tree.odb
+set block [ord::get_db_block]
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
+
+# the gates' branches against one another, and the SRAM clock pins with them
+set macro_pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $sram_clock_pins $master]} {
+    foreach pin [dict get $sram_clock_pins $master] {
+      lappend macro_pins [get_pins [list "[$inst getName]/$pin"]]
+    }
+  }
+}
+set delay_step $clock_delay_step_ps
+set balance_buffers [balance_clock_groups core_clk ss $clock_buffers $clock_delay_buffer $delay_step $macro_pins]
+incr balance_buffers [balance_clock_groups cfg_clk ss $clock_buffers $clock_delay_buffer $delay_step {}]
+puts "cts: $balance_buffers buffers balance the groups"
+detailed_placement
+estimate_parasitics -placement
 
 # cfg_clk against core_clk
 # The cfg_clk tree is a fraction of the core_clk tree, so its registers would be clocked long before the core's.

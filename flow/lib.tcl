@@ -338,3 +338,228 @@ proc write_cell_boxes {file units} {
   }
   close $channel
 }
+
+# Clock groups: the registers behind one clock gate, or behind the clock port with no gate between.
+
+# the pin that drives an STA net, or "" where none does
+proc net_driver {net} {
+  set driver ""
+  set pins [$net pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_driver]} {
+      set driver $pin
+    }
+  }
+  $pins finish
+  return $driver
+}
+
+# {key chain}: key names the clock gate or port above a register clock pin; chain lists {net load} from the gate's
+# output down to the pin, where load is the pin on that net that leads to the register.
+proc clock_group_chain {pin} {
+  set chain {}
+  set current $pin
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$current net]
+    if {$net eq "NULL"} {
+      error "clock_group_chain: [get_full_name $current] is not connected"
+    }
+    set driver [net_driver $net]
+    set chain [linsert $chain 0 [list $net $current]]
+    if {$driver eq "" || [$driver is_top_level_port]} {
+      # a net that a port drives lists no driver pin of its own
+      set port [get_ports -quiet [get_full_name $net]]
+      if {$port eq ""} {
+        error "clock_group_chain: [get_full_name $net] has no driver"
+      }
+      return [list [get_full_name $port] $chain]
+    }
+    set inst [$driver instance]
+    set cell [[$inst liberty_cell] name]
+    if {[string match ICG* $cell]} {
+      return [list [get_full_name $inst] $chain]
+    }
+    set current [$inst find_pin A]
+    if {$current eq "NULL"} {
+      error "clock_group_chain: the clock tree cell [get_full_name $inst] ($cell) has no pin A"
+    }
+  }
+  error "clock_group_chain: no gate or port within 64 cells of [get_full_name $pin]"
+}
+
+# {key {arrival chains}}: the mean arrival at the corner, in seconds, and the chains of each group's registers
+proc clock_groups {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set members {}
+  dict for {pin corners} $pins {
+    lassign [clock_group_chain $pin] key chain
+    dict lappend members $key [list [dict get $corners $corner] $chain]
+  }
+  set groups {}
+  dict for {key list} $members {
+    set sum 0.0
+    set chains {}
+    foreach member $list {
+      lassign $member arrival chain
+      set sum [expr {$sum + $arrival}]
+      lappend chains $chain
+    }
+    dict set groups $key [list [expr {$sum / [llength $list]}] $chains]
+  }
+  return [list [dict get $means $corner] $groups]
+}
+
+# {net loads}: the deepest net that every chain of a group passes, and the loads on it that lead to the group
+proc clock_group_root {chains} {
+  set depth 0
+  set first [lindex $chains 0]
+  while {1} {
+    if {$depth >= [llength $first]} {
+      break
+    }
+    set net [lindex $first $depth 0]
+    set shared 1
+    foreach chain $chains {
+      if {$depth >= [llength $chain] || [lindex $chain $depth 0] ne $net} {
+        set shared 0
+        break
+      }
+    }
+    if {!$shared} {
+      break
+    }
+    incr depth
+  }
+  if {$depth == 0} {
+    error "clock_group_root: the group's chains share no net"
+  }
+  set net [lindex $first [expr {$depth - 1}] 0]
+  set loads {}
+  foreach chain $chains {
+    set load [lindex $chain [expr {$depth - 1}] 1]
+    if {$load ni $loads} {
+      lappend loads $load
+    }
+  }
+  return [list $net $loads]
+}
+
+# Delay buffers at the root of each early group bring every group of a clock, and each listed macro clock pin, to
+# within about half a buffer of the latest group's mean arrival at the corner, as measured before the first round.
+# The tree builder balances the registers behind one gate well, but the gates' branches only coarsely against one
+# another. Above a group's root, a strong buffer drives the group's loads, and small delay buffers go in above it,
+# so that each adds about the same delay. A group whose clock passes the root of another group that is still early
+# waits for a later round, since the buffers at that root delay it as well. A late group loses buffers of its own.
+proc balance_clock_groups {clock corner strong_buffer delay_buffer step_ps macro_pins {rounds 6}} {
+  set inserted 0
+  set target ""
+  # {group {buffer ...}}: the buffers that this procedure put above each group, from the loads upwards
+  set own {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    lassign [clock_groups $clock $corner] mean groups
+    foreach pin $macro_pins {
+      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if {![dict exists $times $clock $corner]} {
+        error "balance_clock_groups: [get_full_name $pin] has no $clock arrival at $corner"
+      }
+      lassign [clock_group_chain $pin] key chain
+      dict set groups [get_full_name $pin] [list [dict get $times $clock $corner] [list $chain]]
+    }
+    if {$target eq ""} {
+      set target -1.0
+      dict for {key value} $groups {
+        set target [expr {max($target, [lindex $value 0])}]
+      }
+    }
+    # The first round adds the whole buffers that fit; later rounds act beyond 0.6 of a buffer either way.
+    set early {}
+    set moved 0
+    dict for {key value} $groups {
+      lassign $value arrival chains
+      set steps [expr {($target - $arrival) * 1e12 / $step_ps}]
+      if {$round == 0} {
+        set count [expr {int(floor($steps))}]
+      } elseif {abs($steps) > 0.6} {
+        set count [expr {$steps > 0 ? int(floor($steps + 0.4)) : int(ceil($steps - 0.4))}]
+      } else {
+        set count 0
+      }
+      if {$count < 0 && [dict exists $own $key]} {
+        set buffers [dict get $own $key]
+        set count [expr {max($count, -[llength $buffers])}]
+        set removed [lrange $buffers end+[expr {$count + 1}] end]
+        # remove_buffers with an empty or unmatched argument strips every buffer in the design
+        set cells [lmap name $removed {get_cells -quiet $name}]
+        if {[llength $removed] == 0 || [llength [join $cells]] != [llength $removed]} {
+          error "balance_clock_groups: buffers {$removed} of $key not found"
+        }
+        remove_buffers {*}$cells
+        dict set own $key [lrange $buffers 0 end-[llength $removed]]
+        incr moved
+        puts [format "clock balance: round %d, %s %s %+.1f ps, %d buffers removed" $round $clock $key \
+          [expr {($arrival - $target) * 1e12}] [llength $removed]]
+        continue
+      }
+      if {$count < 1} {
+        continue
+      }
+      set passed {}
+      foreach chain $chains {
+        foreach link $chain {
+          dict set passed [get_full_name [lindex $link 0]] 1
+        }
+      }
+      dict set early $key [list $count [clock_group_root $chains] $passed $arrival]
+    }
+    dict for {key value} $early {
+      lassign $value count root passed arrival
+      set waits 0
+      dict for {other other_value} $early {
+        if {$other ne $key && [dict exists $passed [get_full_name [lindex $other_value 1 0]]]} {
+          set waits 1
+          break
+        }
+      }
+      if {$waits} {
+        continue
+      }
+      lassign $root net loads
+      set iterm [sta::sta_to_db_pin [lindex $loads 0]]
+      lassign [$iterm getAvgXY] found x y
+      set location [list [microns $x] [microns $y]]
+      for {set index 0} {$index < $count} {incr index} {
+        set name clock_balance_$inserted
+        if {[dict exists $own $key] && [llength [dict get $own $key]]} {
+          # a delay buffer above the topmost buffer of the group's own
+          set top [lindex [get_cells [lindex [dict get $own $key] end]] 0]
+          set load [$top find_pin A]
+          insert_buffer -load_pins [list $load] -buffer_cell $delay_buffer -buffer_name $name -net_name ${name}_net \
+            -location $location
+        } else {
+          # the strong buffer, which takes over the group's loads
+          set all_loads [sta::net_load_pins $net]
+          if {[llength $loads] < [llength $all_loads]} {
+            insert_buffer -load_pins $loads -buffer_cell $strong_buffer -buffer_name $name -net_name ${name}_net \
+              -location $location
+          } else {
+            insert_buffer -net [get_full_name $net] -buffer_cell $strong_buffer -buffer_name $name \
+              -net_name ${name}_net -location $location
+          }
+          set load [lindex $loads 0]
+        }
+        # the new buffer drives the load's net; its name may carry a suffix
+        dict lappend own $key [get_full_name [[net_driver [$load net]] instance]]
+        incr inserted
+      }
+      incr moved
+      puts [format "clock balance: round %d, %s %s %+.1f ps, %d buffers above %s" $round $clock $key \
+        [expr {($arrival - $target) * 1e12}] $count [get_full_name [lindex $loads 0]]]
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  return $inserted
+}

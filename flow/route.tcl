@@ -44,6 +44,11 @@ if {$step eq "global"} {
   load_stage $build/5_1_grt.odb
   set_routing_layers -signal M2-M7 -clock M4-M7
 
+  # Decoupling cells go in before the wires, since placed after routing they can break spacing to them.
+  filler_placement $decap_cells
+  global_connect
+  check_placement -verbose
+
   detailed_route -output_drc $build/reports/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
     -drc_report_iter_step 5 -verbose 1
   if {![design_is_routed -verbose]} {

@@ -297,6 +297,7 @@ if {$misplaced > 10} {
 
 # routing layers in the settings
 set max_layers {}
+set outline_settings 0
 foreach path $settings_files {
   set handle [open $path]
   set text [read $handle]
@@ -321,11 +322,13 @@ foreach path $settings_files {
   set handle [open $path]
   set text [read $handle]
   close $handle
-  foreach {all value} [regexp -all -inline -line {^\s*set\s+utilization\s+(\S+)} $text] {
-    puts "setting_utilization $value"
-    if {![string is double -strict $value] || abs($value - 0.52) > 1e-6} {
-      miss "$path sets utilization $value, not the frozen 0.52"
+  foreach {all name value} [regexp -all -inline -line {^\s*set\s+core_(width|height)\s+(\S+)} $text] {
+    puts "setting_core_$name $value"
+    set actual [expr {$name eq "width" ? $core_x1 - $core_x0 : $core_y1 - $core_y0}]
+    if {![string is double -strict $value] || abs($value - [um $actual]) > 0.0005} {
+      miss "$path sets core_$name $value, but the core is [um $actual] um"
     }
+    incr outline_settings
   }
   foreach {all value} [regexp -all -inline -line {^\s*set\s+macro_halo\s+(\S+)} $text] {
     puts "setting_macro_halo $value"
@@ -336,6 +339,16 @@ foreach path $settings_files {
 }
 if {[llength $max_layers] == 0} {
   miss "no MAX_ROUTING_LAYER or set_routing_layers in $settings_files"
+}
+
+# the outline frozen with the RTL, 2:1 with the long side east-west
+if {$outline_settings < 2} {
+  miss "no frozen core_width and core_height in $settings_files"
+}
+set aspect [expr {double($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
+puts [format "core_aspect %.4f" $aspect]
+if {abs($aspect - 2.0) > 0.01} {
+  miss [format "core aspect %.4f, not 2:1" $aspect]
 }
 foreach entry $max_layers {
   lassign $entry path layer

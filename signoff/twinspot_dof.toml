@@ -65,3 +65,8 @@ mode = "func"
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
+
+[[coverage.exclude]]
+module = "dof_output"
+text = ["round_state = sum[10] ? 10'd1023 : sum[9:0];"]
+reason = "the state never exceeds 4092, so (y + 2) >> 2 never exceeds 1023 and the output saturation cannot act"

@@ -3,8 +3,14 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 
+# delay of one delay buffer that drives another at the slow corner, in ps
+set clock_delay_step_ps 23.0
+
 # leaf clusters at most 40 um across
 set clock_cluster_diameter 40
+
+# longest clock wire between tree cells, in um
+set clock_max_wire 40
 
 # SRAM clock pins, each behind a gate of its own, and the buffer that drives each one
 set sram_clock_pins [dict create \

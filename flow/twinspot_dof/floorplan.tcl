@@ -25,13 +25,12 @@ proc find_macro {master pattern} {
   return [lindex $found 0]
 }
 
-# outline from the synthesized area, 2:1 with the long side east-west
+# utilization of the frozen outline by the synthesized cells and the macros
 set macros [lmap inst [$block getInsts] {expr {[is_macro $inst] ? $inst : [continue]}}]
 set cell_area [area_of [standard_cells]]
 set macro_area [area_of $macros]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [snap_up [expr {sqrt(2.0 * $core_area)}] $site_width]
-set core_height [snap_up [expr {$core_width / 2.0}] $row_height]
+puts [format "floorplan: cells and macros take %.1f%% of the %.3f x %.2f um core" \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $core_width $core_height]
 
 # twice the margin east and west keeps the die at 2:1 too
 set core_x0 [expr {2 * $core_margin}]

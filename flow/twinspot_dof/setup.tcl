@@ -10,8 +10,9 @@ set bank_master fakeram_256x128
 set reversal_master fakeregfile_64x64
 set macro_halo 2.0
 
-# outline
-set utilization 0.52
+# outline, fixed at the RTL freeze from the synthesized area at 52% utilization
+set core_width 218.862
+set core_height 109.62
 set core_margin 2.16
 
 # Each facing channel keeps 14 um of rows between the two halos, the shortest row that still gets its taps.
@@ -35,3 +36,13 @@ set cfg_chain 15
 
 # placement
 set place_density 0.62
+
+# decoupling cells, placed before detailed routing, and filler cells for the gaps left after it
+set decap_cells {}
+set filler_cells {}
+foreach vt {L R SL} {
+  foreach size {10 6 4 2 1} {
+    lappend decap_cells DECAPx${size}_ASAP7_75t_$vt
+  }
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -19,6 +19,7 @@ CASES = [
     (CHECK_FLOORPLAN, 'short_row', r'FAIL row short_row at .* under 14'),
     (CHECK_FLOORPLAN, 'chain_broken', r'FAIL scan_chain \d+ fans out to 0 scan inputs'),
     (CHECK_FLOORPLAN, 'settings_m9', r'FAIL \S+ routes signals up to M9, above M7'),
+    (CHECK_FLOORPLAN, 'settings_outline', r'FAIL \S+ sets core_width 200.0, but the core is 218.862 um'),
     (CHECK_FLOORPLAN, 'regions_missing', r'error: REGIONS \S+ does not exist'),
     (CHECK_FLOORPLAN, 'regions_shifted', r'FAIL region west is .* um in the database and .* um in'),
     (REPORT_PLACEMENT, 'slvt_swapped', r'FAIL slvt_pct [\d.]+ above 32'),
@@ -52,6 +53,10 @@ def main():
         if fault == 'settings_m9':
             settings = work / 'settings_m9.mk'
             settings.write_text('export MAX_ROUTING_LAYER = M9\n')
+            inputs['SETTINGS'] = f'{intact["SETTINGS"]} {settings}'
+        elif fault == 'settings_outline':
+            settings = work / 'settings_outline.tcl'
+            settings.write_text('set core_width 200.0\n')
             inputs['SETTINGS'] = f'{intact["SETTINGS"]} {settings}'
         elif fault == 'regions_missing':
             inputs['REGIONS'] = str(work / 'no_regions.tcl')
