@@ -52,19 +52,14 @@ estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
 # the gates' branches against one another, and the SRAM clock pins with them
-set macro_pins {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[dict exists $sram_clock_pins $master]} {
-    foreach pin [dict get $sram_clock_pins $master] {
-      lappend macro_pins [get_pins [list "[$inst getName]/$pin"]]
-    }
-  }
-}
+set macro_pins [sram_clock_pin_list]
 set delay_step $clock_delay_step_ps
-set balance_buffers [balance_clock_groups core_clk ss $clock_buffers $clock_delay_buffer $delay_step $macro_pins]
-incr balance_buffers [balance_clock_groups cfg_clk ss $clock_buffers $clock_delay_buffer $delay_step {}]
-puts "cts: $balance_buffers buffers balance the groups"
+lassign [balance_clock_groups core_clk ss $clock_buffers $clock_delay_buffer $delay_step $macro_pins placement \
+  clock_balance] added
+puts "cts: $added buffers balance the core_clk groups"
+lassign [balance_clock_groups cfg_clk ss $clock_buffers $clock_delay_buffer $delay_step {} placement \
+  clock_balance_cfg] added
+puts "cts: $added buffers balance the cfg_clk groups"
 detailed_placement
 estimate_parasitics -placement
 
@@ -72,26 +67,8 @@ estimate_parasitics -placement
 # The cfg_clk tree is a fraction of the core_clk tree, so its registers would be clocked long before the core's.
 # Buffers at its root bring both means together at the slow corner, so that the paths between the clocks see
 # only the 40 ps port budget that the SDC adds.
-set delay_count 0
-for {set attempt 0} {$attempt < 40} {incr attempt} {
-  set core_mean [mean_clock_arrival core_clk ss]
-  set cfg_mean [mean_clock_arrival cfg_clk ss]
-  set difference [expr {$core_mean - $cfg_mean}]
-  puts [format "cts: mean arrival at ss, core_clk %.1f ps, cfg_clk %.1f ps" $core_mean $cfg_mean]
-  if {$difference <= $clock_match_ps} {
-    break
-  }
-  set port [$block findBTerm cfg_clk]
-  set box [$port getBBox]
-  insert_buffer -net [[$port getNet] getName] -buffer_cell $clock_delay_buffer -buffer_name clock_match_$delay_count \
-    -location [list [microns [$box xMin]] [microns [$box yMin]]]
-  incr delay_count
-  estimate_parasitics -placement
-}
-if {abs($difference) > $clock_match_ps} {
-  error "cts: cfg_clk is [format %.1f $difference] ps from core_clk after $delay_count buffers"
-}
-puts "cts: $delay_count buffers at the clock roots"
+set added [match_clock_root cfg_clk core_clk ss $clock_delay_buffer $clock_match_ps placement clock_match]
+puts "cts: $added buffers at the cfg_clk root"
 detailed_placement
 estimate_parasitics -placement
 

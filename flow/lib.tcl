@@ -445,19 +445,50 @@ proc clock_group_root {chains} {
   return [list $net $loads]
 }
 
+# the balancing buffers above a group's root net, from the loads upwards
+proc clock_balance_buffers {net} {
+  set found {}
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || [$driver is_top_level_port]} {
+      break
+    }
+    set inst [$driver instance]
+    if {![string match clock_*balance_* [get_full_name $inst]]} {
+      break
+    }
+    lappend found [get_full_name $inst]
+    set net [[$inst find_pin A] net]
+  }
+  return $found
+}
+
+# Parasitics for the next round: from placement, or from global routing, where the moved and new cells are legalized
+# and routed incrementally first.
+proc update_clock_parasitics {source} {
+  if {$source eq "placement"} {
+    estimate_parasitics -placement
+  } else {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  }
+}
+
 # Delay buffers at the root of each early group bring every group of a clock, and each listed macro clock pin, to
 # within about half a buffer of the latest group's mean arrival at the corner, as measured before the first round.
 # The tree builder balances the registers behind one gate well, but the gates' branches only coarsely against one
 # another. Above a group's root, a strong buffer drives the group's loads, and small delay buffers go in above it,
 # so that each adds about the same delay. A group whose clock passes the root of another group that is still early
-# waits for a later round, since the buffers at that root delay it as well. A late group loses buffers of its own.
-proc balance_clock_groups {clock corner strong_buffer delay_buffer step_ps macro_pins {rounds 6}} {
+# waits for a later round, since the buffers at that root delay it as well. A late group loses balancing buffers.
+# With source global_routing, the caller has started incremental global routing.
+proc balance_clock_groups {clock corner strong_buffer delay_buffer step_ps macro_pins source prefix {rounds 6}} {
   set inserted 0
+  set removed_count 0
   set target ""
-  # {group {buffer ...}}: the buffers that this procedure put above each group, from the loads upwards
-  set own {}
   for {set round 0} {$round < $rounds} {incr round} {
-    estimate_parasitics -placement
+    update_clock_parasitics $source
     lassign [clock_groups $clock $corner] mean groups
     foreach pin $macro_pins {
       set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -473,6 +504,7 @@ proc balance_clock_groups {clock corner strong_buffer delay_buffer step_ps macro
         set target [expr {max($target, [lindex $value 0])}]
       }
     }
+
     # The first round adds the whole buffers that fit; later rounds act beyond 0.6 of a buffer either way.
     set early {}
     set moved 0
@@ -486,8 +518,15 @@ proc balance_clock_groups {clock corner strong_buffer delay_buffer step_ps macro
       } else {
         set count 0
       }
-      if {$count < 0 && [dict exists $own $key]} {
-        set buffers [dict get $own $key]
+      if {$count == 0} {
+        continue
+      }
+      set root [clock_group_root $chains]
+      set buffers [clock_balance_buffers [lindex $root 0]]
+      if {$count < 0} {
+        if {[llength $buffers] == 0} {
+          continue
+        }
         set count [expr {max($count, -[llength $buffers])}]
         set removed [lrange $buffers end+[expr {$count + 1}] end]
         # remove_buffers with an empty or unmatched argument strips every buffer in the design
@@ -496,13 +535,10 @@ proc balance_clock_groups {clock corner strong_buffer delay_buffer step_ps macro
           error "balance_clock_groups: buffers {$removed} of $key not found"
         }
         remove_buffers {*}$cells
-        dict set own $key [lrange $buffers 0 end-[llength $removed]]
+        incr removed_count [llength $removed]
         incr moved
         puts [format "clock balance: round %d, %s %s %+.1f ps, %d buffers removed" $round $clock $key \
           [expr {($arrival - $target) * 1e12}] [llength $removed]]
-        continue
-      }
-      if {$count < 1} {
         continue
       }
       set passed {}
@@ -511,10 +547,11 @@ proc balance_clock_groups {clock corner strong_buffer delay_buffer step_ps macro
           dict set passed [get_full_name [lindex $link 0]] 1
         }
       }
-      dict set early $key [list $count [clock_group_root $chains] $passed $arrival]
+      dict set early $key [list $count $root $buffers $passed $arrival]
     }
+
     dict for {key value} $early {
-      lassign $value count root passed arrival
+      lassign $value count root buffers passed arrival
       set waits 0
       dict for {other other_value} $early {
         if {$other ne $key && [dict exists $passed [get_full_name [lindex $other_value 1 0]]]} {
@@ -530,10 +567,10 @@ proc balance_clock_groups {clock corner strong_buffer delay_buffer step_ps macro
       lassign [$iterm getAvgXY] found x y
       set location [list [microns $x] [microns $y]]
       for {set index 0} {$index < $count} {incr index} {
-        set name clock_balance_$inserted
-        if {[dict exists $own $key] && [llength [dict get $own $key]]} {
-          # a delay buffer above the topmost buffer of the group's own
-          set top [lindex [get_cells [lindex [dict get $own $key] end]] 0]
+        set name ${prefix}_$inserted
+        if {[llength $buffers]} {
+          # a delay buffer above the topmost balancing buffer
+          set top [lindex [get_cells [lindex $buffers end]] 0]
           set load [$top find_pin A]
           insert_buffer -load_pins [list $load] -buffer_cell $delay_buffer -buffer_name $name -net_name ${name}_net \
             -location $location
@@ -550,7 +587,7 @@ proc balance_clock_groups {clock corner strong_buffer delay_buffer step_ps macro
           set load [lindex $loads 0]
         }
         # the new buffer drives the load's net; its name may carry a suffix
-        dict lappend own $key [get_full_name [[net_driver [$load net]] instance]]
+        lappend buffers [get_full_name [[net_driver [$load net]] instance]]
         incr inserted
       }
       incr moved
@@ -561,5 +598,38 @@ proc balance_clock_groups {clock corner strong_buffer delay_buffer step_ps macro
       break
     }
   }
-  return $inserted
+  update_clock_parasitics $source
+  return [list $inserted $removed_count]
+}
+
+# Delay buffers at a clock's port bring its mean register arrival to within the tolerance of that of the reference
+# clock at the corner.
+proc match_clock_root {clock reference corner buffer tolerance_ps source prefix} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $clock]
+  set box [$port getBBox]
+  set location [list [microns [$box xMin]] [microns [$box yMin]]]
+  for {set count 0} {$count < 40} {incr count} {
+    set difference [expr {[mean_clock_arrival $reference $corner] - [mean_clock_arrival $clock $corner]}]
+    puts [format "clock match: %s is %.1f ps before %s at %s" $clock $difference $reference $corner]
+    if {$difference <= $tolerance_ps && $difference >= -$tolerance_ps} {
+      return $count
+    }
+    if {$difference < 0} {
+      # too late: the delay buffer next to the port goes, if there is one of this flow's
+      set loads [sta::net_load_pins [[get_ports $clock] net]]
+      set names [lmap pin $loads {get_full_name [$pin instance]}]
+      set match [lsearch -inline -glob $names clock_*match_*]
+      if {$match eq ""} {
+        return $count
+      }
+      remove_buffers [get_cells $match]
+      update_clock_parasitics $source
+      continue
+    }
+    insert_buffer -net [[$port getNet] getName] -buffer_cell $buffer -buffer_name ${prefix}_$count \
+      -net_name ${prefix}_${count}_net -location $location
+    update_clock_parasitics $source
+  }
+  error "match_clock_root: $clock is still [format %.1f $difference] ps before $reference after $count buffers"
 }

@@ -14,6 +14,21 @@ if {$step eq "global"} {
   pin_access
   global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_1_grt_congestion.rpt -verbose
 
+  # The routed clock wires move the groups apart again, so they are balanced and matched once more.
+  set_propagated_clock [all_clocks]
+  global_route -start_incremental
+  set step $clock_delay_step_ps
+  lassign [balance_clock_groups core_clk ss $clock_buffers $clock_delay_buffer $step [sram_clock_pin_list] \
+    global_routing clock_rebalance] added removed
+  puts "global route: $added buffers added and $removed removed to balance the core_clk groups"
+  lassign [balance_clock_groups cfg_clk ss $clock_buffers $clock_delay_buffer $step {} global_routing \
+    clock_rebalance_cfg] added removed
+  puts "global route: $added buffers added and $removed removed to balance the cfg_clk groups"
+  set added [match_clock_root cfg_clk core_clk ss $clock_delay_buffer $clock_match_ps global_routing clock_rematch]
+  puts "global route: $added buffers at the cfg_clk root"
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_balance.rpt
+
   # slew and timing on the routed estimates, with the moved cells routed again
   estimate_parasitics -global_routing
   repair_design

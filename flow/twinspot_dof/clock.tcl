@@ -18,6 +18,20 @@ set sram_clock_pins [dict create \
   $reversal_master {rclk wclk}]
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 
+proc sram_clock_pin_list {} {
+  global sram_clock_pins
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $sram_clock_pins $master]} {
+      foreach pin [dict get $sram_clock_pins $master] {
+        lappend found [get_pins [list "[$inst getName]/$pin"]]
+      }
+    }
+  }
+  return $found
+}
+
 # cfg_clk is matched to the mean register arrival of core_clk within half a delay buffer at the slow corner
 set clock_match_ps 15.0
 
