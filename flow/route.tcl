@@ -34,10 +34,12 @@ if {$step eq "global"} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin_ps -verbose
   repair_timing -hold -hold_margin $hold_margin_ps -verbose
-  global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt
   check_placement -verbose
+
+  # Legalizing the hold buffers moves most cells a little, and routing every dirty net incrementally then took over
+  # an hour in run G2. A fresh global route takes minutes.
+  global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt -verbose
 
   # ASAP7 has neither antenna rules nor a diode cell, so the check finds nothing to repair.
   if {[check_antennas]} {
