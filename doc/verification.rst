@@ -103,10 +103,19 @@ The project's own checks
 Each is shown failing by ``tests/checks/`` on broken copies: a control register without its reset, a moved scan
 input, a closed clock gate, a turned macro, a moved pin, a missing power run and missing views.
 
+Coverage
+--------
+
+Sign-off's coverage check runs in CI on the 12 runs of the bench. They reach 100% of the RTL's 494 lines and 149
+branches. The output saturation in ``dof_output`` is excluded, with the bound of DR-13 as its reason. The exclusion
+matches the whole line, so the reachable arm of that conditional is excluded with it. Coverage says that code was
+reached, not that its effect was checked, and the mutant survivors below are the measure of that.
+
 What is not run yet
 -------------------
 
-Coverage, gate-level simulation and every check that needs a routed layout are not run. The four-state reset check
+Gate-level simulation and every check that needs a routed layout have not passed a whole sign-off run yet. The
+four-state reset check
 covers one reset sequence (all three resets from time zero) and not a reset alone in mid-traffic. The scan shift
 simulation tests shift only, not capture.
 

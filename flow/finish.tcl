@@ -9,8 +9,6 @@ load_stage $build/5_route.odb
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# filler cells in the gaps that the decoupling cells left
-filler_placement $filler_cells
 global_connect
 check_placement -verbose
 

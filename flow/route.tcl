@@ -37,8 +37,8 @@ if {$step eq "global"} {
   detailed_placement
   check_placement -verbose
 
-  # Legalizing the hold buffers moves most cells a little, and routing every dirty net incrementally then took over
-  # an hour in run G2. A fresh global route takes minutes.
+  # Legalizing the hold buffers moves most cells a little, and routing every dirty net incrementally had not ended
+  # after 35 minutes in run G2. A fresh global route takes minutes.
   global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt -verbose
 
   # ASAP7 has neither antenna rules nor a diode cell, so the check finds nothing to repair.
@@ -61,8 +61,9 @@ if {$step eq "global"} {
   load_stage $build/5_1_grt.odb
   set_routing_layers -signal M2-M7 -clock M4-M7
 
-  # Decoupling cells go in before the wires, since placed after routing they can break spacing to them.
-  filler_placement $decap_cells
+  # Decoupling and filler cells go in before the wires, since decoupling cells placed after routing can break
+  # spacing to them.
+  filler_placement $fill_cells
   global_connect
   check_placement -verbose
 

@@ -71,3 +71,65 @@ Not checked
 Clock-pin slew at TT (the kit's limit of 60 ps applies there), detailed routing, antennas, extraction and every
 sign-off check. Registers on port paths will miss the skew rule of 30 ps with a spread of over 200 ps. ASAP7 has no
 antenna rules, so the antenna step cannot fail there.
+
+Balanced groups
+---------------
+
+Run C2 took the placement of run P4 (the same database, byte for byte, as the committed flow writes) through the
+clock-tree stages of commit 3e48ef8. The tree builder's output was kept as ``4_1_tree.odb``. Long clock wires were
+then buffered at 40 um, and each group of registers behind one gate, the ungated registers and each SRAM clock pin
+were brought to the latest group's mean arrival at SS by delay buffers above the group's root. On the database of
+a trial of C1 with the same wire buffers, the group means spread from -40 to +58 ps around the mean at SS, and a
+trial of the balancing on it left them between -11 and +14 ps. In C2 the balancing added 231 buffers for
+``core_clk``, and 12 delay buffers at the ``cfg_clk`` port matched its mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - C1
+     - C2
+   * - setup at SS, worst and total
+     - +9.9 ps, 0
+     - +4.7 ps, 0
+   * - hold at FF, worst and total
+     - +3.4 ps, 0
+     - -1.1 ps, -2.3 ps
+   * - worst clock-pin slew at SS
+     - 103.8 ps
+     - 44.1 ps
+   * - ``core_clk`` register arrivals at SS
+     - 253.1 (an SRAM) to 470.4 ps
+     - 411.3 to 551.3 ps, mean 460.5 ps
+   * - cells and utilization
+     - 55,898, 58.8%
+     - 57,146, 59.3%
+
+From C2's report::
+
+    setup ss       worst slack 4.7 ps, TNS 0.0 ps
+    hold ff        worst slack -1.1 ps, TNS -2.3 ps
+    core_clk ss    mean register arrival 460.5 ps
+    cfg_clk  ss    mean register arrival 468.6 ps
+    clock pin slew 44.1 ps at most, at ss (u_coef.c1_tile$_DFF_P_/CLK)
+
+Hold repair at the tree added 4,569 buffers, most of them on scan links, where a flop's QN drives the next SI
+directly. The widest spread left is inside the group of ungated registers, whose long wires the buffers at 40 um
+split unevenly: ``u_row_lane_0.row_end_tile`` arrives 49 ps after the mean at SS. The other port registers lie
+within 10 ps of the mean.
+
+Global routing moved the groups apart again (run G2, commit 3e48ef8 and then ffb3588). A trial global route of C2's
+database gave::
+
+    == core_clk ss mean 509.4 ps, groups from -49.9 (lane_1.u_col_lane_1.u_backward_data_gate.u_icg) to +52.2 (u_params.u_load_gate.u_icg)
+    == cfg_clk ss mean 480.2 ps, groups from -4.8 (cfg_clk) to +6.1 (u_regs.u_read_gate.u_icg)
+
+and hold repair at global route started from -109 ps at the parameter registers, whose group of 548 registers had
+become the latest. The global-route stage now balances the groups and matches the ``cfg_clk`` root again on the
+routed clock wires (195 buffers and 2 at the port in G2), after which hold repair started from -16 ps and ended
+near -5 ps at FF with a few endpoints left (RSZ-0064). Setup after repair was met with 10 ps of margin at SS.
+
+The incremental global route after repair then had not ended after 35 minutes, because legalizing the hold
+buffers had moved most cells by a little (total displacement 32,458 um, at most 21.5 um), which left most nets to be
+routed again. The run was stopped, and the stage now routes the whole design afresh after repair (commit 7cd62f0).
+The first global route of the stage, with 20 extra iterations to remove overflow, took about five minutes.

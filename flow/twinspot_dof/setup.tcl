@@ -37,12 +37,10 @@ set cfg_chain 15
 # placement
 set place_density 0.62
 
-# decoupling cells, placed before detailed routing, and filler cells for the gaps left after it
-set decap_cells {}
-set filler_cells {}
+# decoupling and filler cells, which fill the rows before detailed routing
+set fill_cells {}
 foreach vt {L R SL} {
-  foreach size {10 6 4 2 1} {
-    lappend decap_cells DECAPx${size}_ASAP7_75t_$vt
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
-  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
