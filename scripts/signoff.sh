@@ -32,27 +32,44 @@ record() {
 make gds > build/signoff_steps/gds.log 2>&1
 record gds "" $?
 
+# The project's checks run beside the sign-off tool, one after another.
+own_checks() {
+    for step in scan-shift-final:scan_shift_final reset-xcheck-final:reset_xcheck_final \
+        report-final:layout_figures_final power-ratios-final:power_ratios_routed; do
+        target=${step%%:*}
+        make "$target" > "build/signoff_steps/$target.log" 2>&1
+        echo "$target ${step##*:} $?" >> build/signoff_steps/own_checks.txt
+    done
+}
+rm -f build/signoff_steps/own_checks.txt
+own_checks &
+background=$!
+
 # The sign-off tool. SIGNOFF OPEN (every failure on the pending list) and SIGNOFF PASS exit 0. RECORD=1 writes the
 # run's figures to runs/signoff.csv, which the record check compares later runs against.
-signoff run signoff/twinspot_dof.toml ${RECORD:+--record} > build/signoff_steps/signoff.log 2>&1
+signoff run signoff/twinspot_dof.toml -j 4 ${RECORD:+--record} > build/signoff_steps/signoff.log 2>&1
 status=$?
 verdict=$(tail -n 1 build/signoff_steps/signoff.log)
 echo "signoff: the sign-off tool says: $verdict"
-if [ "$status" -eq 0 ] && [ "$verdict" = "SIGNOFF PASS" ]; then
+if [ "$status" -eq 0 ] && [[ "$verdict" == "SIGNOFF PASS"* ]]; then
     record signoff-run "" 0
-elif [ "$status" -eq 0 ] && [ "$verdict" = "SIGNOFF OPEN" ]; then
+elif [ "$status" -eq 0 ] && [[ "$verdict" == "SIGNOFF OPEN"* ]]; then
     echo "signoff: signoff-run open (every failed check is on the pending list)"
     open=$((open + 1))
 else
     record signoff-run "" 1
 fi
 
-for step in scan-shift-final:scan_shift_final reset-xcheck-final:reset_xcheck_final \
-    report-final:layout_figures_final power-ratios-final:power_ratios_routed; do
-    target=${step%%:*}
-    key=${step##*:}
-    make "$target" > "build/signoff_steps/$target.log" 2>&1
-    record "$target" "$key" $?
+wait "$background"
+for step in scan-shift-final reset-xcheck-final report-final power-ratios-final; do
+    line=$(grep -E "^$step " build/signoff_steps/own_checks.txt)
+    if [ -z "$line" ]; then
+        echo "signoff: $step did not run" > "build/signoff_steps/$step.log"
+        record "$step" "" 1
+    else
+        read -r target key status <<< "$line"
+        record "$target" "$key" "$status"
+    fi
 done
 
 echo "$passed passed, $open open, $failed failed"
