@@ -88,6 +88,26 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 7,535 um2
      - ``clock_tree.rst``
+   * - C2
+     - 3e48ef8, on P4's placement in the working checkout
+     - clock tree with balanced groups
+     - 4.7 ps
+     - 0
+     - -1.1 ps
+     - 
+     - 
+     - 7,560 um2
+     - ``clock_tree.rst``
+   * - G2
+     - 3e48ef8 and ffb3588, on C2's database
+     - global route, stopped in the incremental route after repair
+     - +10.1 ps in the repair log
+     - not read
+     - -10.4 ps in the repair log (RSZ-0064)
+     - 0 before repair
+     - 
+     - not read
+     - ``clock_tree.rst``
    * - W1
      - 259049b
      - power ratios on P3's synthesized netlist

@@ -127,7 +127,7 @@ database gave::
 and hold repair at global route started from -109 ps at the parameter registers, whose group of 548 registers had
 become the latest. The global-route stage now balances the groups and matches the ``cfg_clk`` root again on the
 routed clock wires (195 buffers and 2 at the port in G2), after which hold repair started from -16 ps and ended
-near -5 ps at FF with a few endpoints left (RSZ-0064). Setup after repair was met with 10 ps of margin at SS.
+at -10.4 ps in its log, with a few endpoints left (RSZ-0064). Setup after repair was met with 10 ps of margin at SS.
 
 The incremental global route after repair then had not ended after 35 minutes, because legalizing the hold
 buffers had moved most cells by a little (total displacement 32,458 um, at most 21.5 um), which left most nets to be
