@@ -115,8 +115,9 @@ From C2's report::
 
 Hold repair at the tree added 4,569 buffers, most of them on scan links, where a flop's QN drives the next SI
 directly. The widest spread left is inside the group of ungated registers, whose long wires the buffers at 40 um
-split unevenly: ``u_row_lane_0.row_end_tile`` arrives 49 ps after the mean at SS. The other port registers lie
-within 10 ps of the mean.
+split unevenly. A query in a scratch session (not a committed script) put ``u_row_lane_0.row_end_tile``, a register
+on a port path, 48.8 ps after the mean at SS and 28.6 ps after it at FF; sign-off's own reading of the port
+registers needs the routed layout.
 
 Global routing moved the groups apart again (run G2, commit 3e48ef8 and then ffb3588). A trial global route of C2's
 database gave::

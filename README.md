@@ -27,17 +27,23 @@ the transpose control olive, and the through-bus orange along the west and east 
 | west region density at placement | at most 60% | 57.9% | P4 |
 | idle power, share of full load | at most 15% | 1.55% (estimate, see below) | W1 |
 | quarter load, share of full load | at most 40% | 32.64% (estimate, see below) | W1 |
+| clock-pin slew | sign-off's bar, 60 ps at TT | 44.1 ps at SS, after the tree | C2 |
 | static IR drop | 3% per rail | not run | |
-| sign-off | SIGNOFF PASS | not reached: function checks pass, layout stops at placement | |
+| sign-off | SIGNOFF PASS | not reached: function checks and coverage pass, the layout is not routed yet | |
 
-Runs S1, W1 and P1 to P4 are recorded in `runs/`. P4 is the CI script's run on a clean clone of commit cc98e54,
-and its figures come from the flow's placement report and the project's `scripts/report_placement.tcl`.
+Runs S1, W1, P1 to P4 and C2 are recorded in `runs/`. P4 is the CI script's run on a clean clone of commit cc98e54,
+and its figures come from the flow's placement report and the project's `scripts/report_placement.tcl`. C2 is the
+clock-tree stage of commit 3e48ef8 on that placement, and a clean clone of 4f9fdb5 gave the same tree figures.
 
 The power ratios were measured on the synthesized netlist at TT with each run's activity, without a clock tree or
-parasitics. They are early estimates: the routed figures, which the specification asks for, come with the clock
-tree. SRAM power rests on scaled views of the kit's typical-only SRAM models and is an estimate throughout.
+parasitics. They are early estimates: the routed figures, which the specification asks for, come with the routed
+netlist. SRAM power rests on scaled views of the kit's typical-only SRAM models and is an estimate throughout.
 
 ## Status
+
+The RTL is frozen at commit 3e48ef8, with the outline fixed at 218.862 x 109.62 um (52% utilization of the
+synthesized cells and macros, derived in `doc/plan.rst`). The RTL itself is unchanged since commit 5d2cabe: the
+clock-tree and routing problems of the first pass were fixed in the flow, and none called for an RTL change.
 
 Closed:
 
@@ -45,16 +51,17 @@ Closed:
 * the reference model with its tests at the extremes, and the committed generator of the bench's cases
 * the whole RTL at full size with `LANES = 2`, bit-exact against the model in the 12 runs of the top testbench,
   which also pass at `LANES = 1`
-* sign-off's function checks: `signoff run signoff/twinspot_dof.toml --only lock,design,bench,mutants` passes
-  (mutants 27 of 30, control 19 of 20)
+* sign-off's function checks in CI: `signoff run signoff/twinspot_dof.toml --only lock,design,bench,mutants,coverage`
+  passes (mutants 27 of 30, control 19 of 20, lines and branches 100% with the saturation of DR-13 excluded)
 * the flow through placement on the planned floorplan, meeting setup at SS with ideal clocks
+* the clock tree with its groups balanced (run C2): setup +4.7 ps at SS, hold -1.1 ps at FF before routing
+* `make signoff`, which rebuilds to GDS, runs the sign-off tool and the project's checks on the final layout, and
+  gives each a verdict
 
 Open:
 
-* clock tree, routing, GDS and the full sign-off run (`make signoff` does not exist yet). A first clock tree met
-  setup and hold, but global route left -158.7 ps of setup and -202.2 ps of hold, with the causes in
-  `runs/clock_tree.rst`
-* the RTL freeze, after the first full pass
+* global and detailed routing, finishing, GDS and the first whole `make signoff`. A run on a clean clone was in
+  global routing at the time of this commit (see `runs/clock_tree.rst` for runs C2 and G2 and what they changed)
 * the power ratios on the routed netlist, IR drop, and every layout and timing check of sign-off
 * four mutants survive because they change no port in any cycle of the bench (listed in `doc/verification.rst`)
 
@@ -81,7 +88,10 @@ reset check and scan shift simulation, each of whose checks is also shown failin
 | `make floorplan` | `2_floorplan.odb`, with macros, pins, taps and the power grid |
 | `make place` | `3_place.odb`, with scan chains, repaired and legal |
 | `make image` | `3_place.png` |
-| `make cts`, `make global-route`, `make route` | `4_cts.odb`, `5_1_grt.odb`, `5_route.odb`, a first attempt not yet closed |
+| `make tree`, `make cts` | `4_1_tree.odb` from the tree builder, `4_cts.odb` balanced and repaired |
+| `make global-route`, `make route` | `5_1_grt.odb` balanced again and repaired, `5_route.odb` with fill and wires |
+| `make finish`, `make gds` | `6_final.odb`, `.def`, `.v` and `.spef`, and `6_final.gds` |
+| `make signoff` | the GDS, `signoff run signoff/twinspot_dof.toml` and the project's checks on the final layout |
 | `make power-ratios` | idle and quarter-load ratios on the synthesized netlist |
 | `make ci` | the checks above, ending in a line of passed and failed steps |
 
