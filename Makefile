@@ -138,12 +138,12 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/stamps/grt
 	$(call run,ROUTE_STEP=global $(OPENROAD) -log $(BUILD)/logs/5_1_grt.log flow/route.tcl,5_1_grt)
 	@cat $(BUILD)/reports/5_1_grt.txt
 
-ROUTE_INPUTS := $(BUILD)/5_1_grt.odb flow/route.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
+ROUTE_INPUTS := $(BUILD)/5_1_grt.odb flow/detail_route.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
 $(BUILD)/stamps/route: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_INPUTS),'NUM_THREADS=$(NUM_THREADS)')
 
 $(BUILD)/5_route.odb: $(BUILD)/stamps/route
-	$(call run,ROUTE_STEP=detail $(OPENROAD) -log $(BUILD)/logs/5_route.log flow/route.tcl,5_route)
+	$(call run,$(OPENROAD) -log $(BUILD)/logs/5_route.log flow/detail_route.tcl,5_route)
 	@cat $(BUILD)/reports/5_route.txt
 
 .PHONY: finish gds
