@@ -135,7 +135,7 @@ $(BUILD)/stamps/grt: $(GRT_INPUTS) FORCE
 	$(call stamp,$(GRT_INPUTS),'NUM_THREADS=$(NUM_THREADS)')
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/stamps/grt
-	$(call run,ROUTE_STEP=global $(OPENROAD) -log $(BUILD)/logs/5_1_grt.log flow/route.tcl,5_1_grt)
+	$(call run,$(OPENROAD) -log $(BUILD)/logs/5_1_grt.log flow/route.tcl,5_1_grt)
 	@cat $(BUILD)/reports/5_1_grt.txt
 
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb flow/detail_route.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)

@@ -108,6 +108,16 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - not read
      - ``clock_tree.rst``
+   * - G3
+     - 58bd486, a clean clone
+     - global route with balancing, repair and a fresh route
+     - -40.8 ps (from ``scan_en``, held low in ``func`` by sign-off)
+     - -187.5 ps
+     - -72.2 ps
+     - 0
+     - 
+     - 7,662 um2
+     - ``clock_tree.rst``
    * - W1
      - 259049b
      - power ratios on P3's synthesized netlist
@@ -120,3 +130,5 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - ``power_synthesis.rst``
 
 Empty cells are figures that the stage does not give. No run has finished detailed routing, so no DRC count exists.
+G2's timing figures come from the repair log before the final route, and G3's from the stage report on the fresh
+routes.

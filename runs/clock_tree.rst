@@ -134,3 +134,35 @@ The incremental global route after repair then had not ended after 35 minutes, b
 buffers had moved most cells by a little (total displacement 32,458 um, at most 21.5 um), which left most nets to be
 routed again. The run was stopped, and the stage now routes the whole design afresh after repair (commit 7cd62f0).
 The first global route of the stage, with 20 extra iterations to remove overflow, took about five minutes.
+
+Global route afresh (run G3)
+----------------------------
+
+Run G3 is the global-route stage of commit 58bd486 in a clean clone, whose synthesis, placement and tree gave the
+same figures as runs P4 and C2. The stage released the tree's double-spacing rules on 564 clock nets and used a
+layer adjustment of 0.15, and the first global route then took 2 minutes 16 seconds with no overflow left. Balancing
+on the routed clock wires added 59 buffers for ``core_clk`` and none at the ``cfg_clk`` port. Repair then met setup
+(+10.1 ps in its log) and hold within its 5 ps margin but for one endpoint, which the new SI buffer took. The fresh
+global route after repair took 6 minutes 10 seconds and left no overflow::
+
+    Total          3489600        741660           21.25%             0 /  0 /  0
+
+The stage's report on the fresh routes, however, shows the clocks apart again::
+
+    setup ss       worst slack -40.8 ps, TNS -187.5 ps
+    hold ss        worst slack -55.1 ps, TNS -1168.0 ps
+    hold ff        worst slack -72.2 ps, TNS -39066.2 ps
+    core_clk ss    mean register arrival 525.7 ps
+    cfg_clk  ss    mean register arrival 483.5 ps
+    clock pin slew 164.3 ps at most, at ss (u_through.stage_1_valid$_SDFF_PN0_/CLK)
+
+The fresh route gave the clock nets other paths than the incremental routes on which the groups were balanced and
+the repair was made. ``cfg_clk`` now arrives 42 ps before ``core_clk`` at SS, so the register-file-to-parameter paths
+miss hold at FF by up to 72 ps, and the ungated registers' leaf wires grew again (``u_row_lane_0.row_end_tile`` at
+646.9 ps against a mean of 525.7 ps), which gives the hold misses at SS from ``u_input`` to ``u_coef``. The worst
+setup path in the flow's own view starts at ``scan_en``, which the flow leaves free and sign-off holds low in
+``func``.
+
+The next change is to keep the clock routes that the balancing saw: route the clock nets first and hold their routes
+while the signal nets are routed again, or balance and repair once more after the last global route, incrementally
+and with few cells moved. Detailed routing of run G3's database was started to read the router's figures.

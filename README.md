@@ -31,7 +31,7 @@ the transpose control olive, and the through-bus orange along the west and east 
 | static IR drop | 3% per rail | not run | |
 | sign-off | SIGNOFF PASS | not reached: function checks and coverage pass, the layout is not routed yet | |
 
-Runs S1, W1, P1 to P4 and C2 are recorded in `runs/`. P4 is the CI script's run on a clean clone of commit cc98e54,
+Runs S1, W1, P1 to P4, C2, G2 and G3 are recorded in `runs/`. P4 is the CI script's run on a clean clone of commit cc98e54,
 and its figures come from the flow's placement report and the project's `scripts/report_placement.tcl`. C2 is the
 clock-tree stage of commit 3e48ef8 on that placement, and a clean clone of 4f9fdb5 gave the same tree figures.
 
@@ -55,13 +55,18 @@ Closed:
   passes (mutants 27 of 30, control 19 of 20, lines and branches 100% with the saturation of DR-13 excluded)
 * the flow through placement on the planned floorplan, meeting setup at SS with ideal clocks
 * the clock tree with its groups balanced (run C2): setup +4.7 ps at SS, hold -1.1 ps at FF before routing
-* `make signoff`, which rebuilds to GDS, runs the sign-off tool and the project's checks on the final layout, and
-  gives each a verdict
 
 Open:
 
-* global and detailed routing, finishing, GDS and the first whole `make signoff`. A run on a clean clone was in
-  global routing at the time of this commit (see `runs/clock_tree.rst` for runs C2 and G2 and what they changed)
+* routing. The global-route stage balances the clock groups again on the routed clock wires and repairs setup and
+  hold, but the fresh global route that follows the repair moved the clocks apart (run G3 on a clean clone of
+  58bd486): `cfg_clk` arrives 42 ps before `core_clk` at SS, hold misses by 72.2 ps at FF between the register file
+  and the parameters, and the ungated registers' leaf reaches 164.3 ps of clock-pin slew. The next change keeps the
+  clock routes that the balancing saw (`runs/clock_tree.rst`)
+* detailed routing, finishing, GDS and the first whole `make signoff`. Detailed routing of G3's database was running
+  at the time of this commit, and no routed figure exists yet. `make signoff` rebuilds to GDS, runs the sign-off
+  tool and the project's checks on the final layout, and gives each a verdict, but its verdict logic has only been
+  tried with stand-in commands, and no run has reached its end
 * the power ratios on the routed netlist, IR drop, and every layout and timing check of sign-off
 * four mutants survive because they change no port in any cycle of the bench (listed in `doc/verification.rst`)
 
