@@ -27,13 +27,14 @@ the transpose control olive, and the through-bus orange along the west and east 
 | west region density at placement | at most 60% | 57.9% | P4 |
 | idle power, share of full load | at most 15% | 1.55% (estimate, see below) | W1 |
 | quarter load, share of full load | at most 40% | 32.64% (estimate, see below) | W1 |
-| clock-pin slew | sign-off's bar, 60 ps at TT | 44.1 ps at SS, after the tree | C2 |
+| clock-pin slew | sign-off's bar, 60 ps at TT | 44.1 ps at SS after the tree, 164.3 ps after global route | C2, G3 |
 | static IR drop | 3% per rail | not run | |
 | sign-off | SIGNOFF PASS | not reached: function checks and coverage pass, the layout is not routed yet | |
 
-Runs S1, W1, P1 to P4, C2, G2 and G3 are recorded in `runs/`. P4 is the CI script's run on a clean clone of commit cc98e54,
-and its figures come from the flow's placement report and the project's `scripts/report_placement.tcl`. C2 is the
-clock-tree stage of commit 3e48ef8 on that placement, and a clean clone of 4f9fdb5 gave the same tree figures.
+Runs S1, W1, P1 to P4, C2, G2 and G3 are recorded in `runs/`. P4 is the CI script's run on a clean clone of commit
+cc98e54, and its figures come from the flow's placement report and the project's `scripts/report_placement.tcl`. C2
+is the clock-tree stage of commit 3e48ef8 on that placement, and a clean clone of 4f9fdb5 gave the same tree
+figures. G3 is the global-route stage of commit 58bd486 in that clone.
 
 The power ratios were measured on the synthesized netlist at TT with each run's activity, without a clock tree or
 parasitics. They are early estimates: the routed figures, which the specification asks for, come with the routed
