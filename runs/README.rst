@@ -109,13 +109,13 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - not read
      - ``clock_tree.rst``
    * - G3
-     - 58bd486, a clean clone
-     - global route with balancing, repair and a fresh route
+     - 58bd486, a clean clone, and 4be111e for detailed routing
+     - global route with balancing, repair and a fresh route, then detailed routing stopped in its second iteration
      - -40.8 ps (from ``scan_en``, held low in ``func`` by sign-off)
      - -187.5 ps
      - -72.2 ps
      - 0
-     - 
+     - 28,792 router violations after the first iteration
      - 7,662 um2
      - ``clock_tree.rst``
    * - W1
@@ -129,6 +129,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - ``power_synthesis.rst``
 
-Empty cells are figures that the stage does not give. No run has finished detailed routing, so no DRC count exists.
+Empty cells are figures that the stage does not give. No run has finished detailed routing, so no final DRC count
+exists.
 G2's timing figures come from the repair log before the final route, and G3's from the stage report on the fresh
 routes.

@@ -165,4 +165,11 @@ setup path in the flow's own view starts at ``scan_en``, which the flow leaves f
 
 The next change is to keep the clock routes that the balancing saw: route the clock nets first and hold their routes
 while the signal nets are routed again, or balance and repair once more after the last global route, incrementally
-and with few cells moved. Detailed routing of run G3's database was started to read the router's figures.
+and with few cells moved.
+
+Detailed routing of run G3's database (commit 4be111e) was started to read the router's figures. Its pin access
+took 7 minutes, and its first iteration 18 minutes with a peak of 20 GB::
+
+    [INFO DRT-0199]   Number of violations = 28792.
+
+The run was stopped early in the second iteration, to leave the cores to the CI run, so no routed figure exists.

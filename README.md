@@ -64,8 +64,8 @@ Open:
   58bd486): `cfg_clk` arrives 42 ps before `core_clk` at SS, hold misses by 72.2 ps at FF between the register file
   and the parameters, and the ungated registers' leaf reaches 164.3 ps of clock-pin slew. The next change keeps the
   clock routes that the balancing saw (`runs/clock_tree.rst`)
-* detailed routing, finishing, GDS and the first whole `make signoff`. Detailed routing of G3's database was running
-  at the time of this commit, and no routed figure exists yet. `make signoff` rebuilds to GDS, runs the sign-off
+* detailed routing, finishing, GDS and the first whole `make signoff`. Detailed routing of G3's database left 28,792
+  violations after its first iteration and was then stopped, so no routed figure exists yet. `make signoff` rebuilds to GDS, runs the sign-off
   tool and the project's checks on the final layout, and gives each a verdict, but its verdict logic has only been
   tried with stand-in commands, and no run has reached its end
 * the power ratios on the routed netlist, IR drop, and every layout and timing check of sign-off
