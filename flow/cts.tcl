@@ -78,7 +78,7 @@ read_constraints constraints/func.sdc
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin_ps -verbose
-repair_timing -hold -hold_margin $hold_margin_ps -verbose
+repair_hold $hold_margin_ps
 
 detailed_placement
 optimize_mirroring

@@ -45,6 +45,27 @@ proc set_cell_usage {} {
   set_dont_use [get_lib_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL*}]
 }
 
+# Hold repair alone may use the kit's RVT hold buffers, which the rule above keeps out of every other step. At the
+# fast corner HB4xp67 delays about 34 ps for 0.102 um2 where BUFx2 delays 13 ps for 0.073 um2. On run F1's tree
+# database, repair with BUFx2 only had left 7,861 hold buffers; a rerun of that step with these cells free left
+# 3,719 (run C3 in the clock tree record).
+proc repair_hold {margin_ps} {
+  set cells {}
+  foreach name {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} {
+    set found [get_lib_cells -quiet $name]
+    if {![llength $found]} {
+      error "repair_hold: no hold buffer $name in the libraries"
+    }
+    lappend cells {*}$found
+  }
+  unset_dont_use $cells
+  set failed [catch {repair_timing -hold -hold_margin $margin_ps -verbose} result]
+  set_dont_use $cells
+  if {$failed} {
+    error $result
+  }
+}
+
 proc set_wire_parasitics {} {
   global platform
   source $platform/setRC.tcl

@@ -58,7 +58,7 @@ estimate_parasitics -global_routing
 set before [placement_snapshot]
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -verbose
-repair_timing -hold -hold_margin $hold_margin_ps -verbose
+repair_hold $hold_margin_ps
 
 set mended [mend_scan_hold $hold_margin_ps]
 puts "global route: $mended scan links with a hold buffer"
