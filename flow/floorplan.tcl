@@ -24,6 +24,9 @@ foreach row [$block getRows] {
   }
 }
 
+# partial blockages, after the taps
+add_partial_blockages
+
 source flow/twinspot_dof/pdn.tcl
 
 # checks

@@ -88,6 +88,20 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# So have the floorplan's partial blockages. Detailed placement would take them as hard: its grid marks their
+# sites blocked, and the taps inside fail its row check (DPL-0004 and DPL-0033 in a trial).
+set partial 0
+foreach blockage [$block getBlockages] {
+  set density [$blockage getMaxDensity]
+  if {$density > 0 && $density < 100} {
+    odb::dbBlockage_destroy $blockage
+    incr partial
+  }
+}
+if {$partial != 2 * [llength $lane_indices] + 1} {
+  error "global placement: $partial partial blockages, where the floorplan makes [expr {2 * [llength $lane_indices] + 1}]"
+}
+
 # Chains by location: core_clk flops in 15 strips of equal count from west to east, each walked north to south
 # in bands that alternate direction, and the cfg_clk flops in chain 15 the same way.
 set domains [dict create core_clk {} cfg_clk {}]

@@ -172,3 +172,67 @@ foreach inst [concat [standard_cells] $macros] {
 
 odb::dbStringProperty_create $block flow_regions $region_boxes
 source flow/twinspot_dof/pins.tcl
+
+# Partial placement blockages, made after the taps so that the tap columns stay whole. The global placer counts
+# a blockage's area as filled beyond the density given. The global placement stage removes them once it is done,
+# so that the cells that the repairs and the tree add later can still stand there.
+# - A reversal SRAM has all its 245 pins on one edge, and its lane's datapath gathers in front of it. In run F1,
+#   cells covered 58% of the 10 um strip before the row lanes' SRAMs after global placement, 90% after placement
+#   (legalization pushed out the 831 cells that global placement had left on those SRAMs and halos) and 94% after
+#   the tree, and detailed routing left most of its violations 6 to 14 um from those edges.
+# - The north band's units are drawn to its west end, next to the west region's units. In F1 its 22 um there
+#   were covered 63%, 68% and 96% at the same stages, and held the second most violations.
+proc add_partial_blockages {} {
+  global reversal_master macro_halo pin_edge_blockage north_corner_blockage lane_indices
+  set block [ord::get_db_block]
+  lassign $pin_edge_blockage depth percent
+  set made 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $reversal_master} {
+      continue
+    }
+    set box [$inst getBBox]
+    set west 0
+    set east 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} {
+        incr west
+      } else {
+        incr east
+      }
+    }
+    if {$west && $east} {
+      error "floorplan: [$inst getName] has pins on both sides ($west west, $east east)"
+    }
+    set core [$block getCoreArea]
+    set y0 [expr {max([$core yMin], [$box yMin] - [dbu $macro_halo])}]
+    set y1 [expr {min([$core yMax], [$box yMax] + [dbu $macro_halo])}]
+    if {$west} {
+      set x1 [expr {[$box xMin] - [dbu $macro_halo]}]
+      set x0 [expr {$x1 - [dbu $depth]}]
+    } else {
+      set x0 [expr {[$box xMax] + [dbu $macro_halo]}]
+      set x1 [expr {$x0 + [dbu $depth]}]
+    }
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $blockage setMaxDensity $percent
+    incr made
+    puts [format "floorplan: partial blockage of %s%% in front of %s, x %.2f to %.2f um, y %.2f to %.2f um" $percent \
+      [$inst getName] [microns $x0] [microns $x1] [microns $y0] [microns $y1]]
+  }
+  if {$made != 2 * [llength $lane_indices]} {
+    error "floorplan: $made pin-edge blockages for [llength $lane_indices] lanes"
+  }
+
+  # the north band's west end
+  lassign $north_corner_blockage width percent
+  lassign [dict get [region_boxes] north] x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu [expr {$x0 + $width}]] [dbu $y1]]
+  $blockage setMaxDensity $percent
+  puts [format "floorplan: partial blockage of %s%% on the north band's west end, x %.2f to %.2f um, y %.2f to %.2f um" \
+    $percent $x0 [expr {$x0 + $width}] $y0 $y1]
+}

@@ -37,6 +37,11 @@ set cfg_chain 15
 # placement
 set place_density 0.62
 
+# partial placement blockages: depth in front of each reversal SRAM's pin edge and width of the north band's west
+# end, in um, and the most that cells may cover there during global placement, in percent
+set pin_edge_blockage {10.0 50}
+set north_corner_blockage {22.0 50}
+
 # decoupling and filler cells, which fill the rows before detailed routing
 set fill_cells {}
 foreach vt {L R SL} {
