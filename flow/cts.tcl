@@ -79,6 +79,10 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin_ps -verbose
 repair_hold $hold_margin_ps
+# With the hold buffers free, repair stopped (RSZ-0064) at -45.9 ps at FF on the through-bus inputs, in a trial on
+# the placement of commit 42e54a1. A second round with the flow's usual cells, on that trial's database in a new
+# session, met hold at both corners (+6.5 ps SS, +5.0 ps FF) with 511 BUFx2 more.
+repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
 detailed_placement
 optimize_mirroring

@@ -59,6 +59,8 @@ set before [placement_snapshot]
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -verbose
 repair_hold $hold_margin_ps
+# the second round, with the flow's usual cells, as in the clock tree stage
+repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
 set mended [mend_scan_hold $hold_margin_ps]
 puts "global route: $mended scan links with a hold buffer"
