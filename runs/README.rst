@@ -148,6 +148,26 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 8,696 router violations after the seventh iteration
      - 7,639 um2
      - ``first_pass.rst``
+   * - C3
+     - scratch session on F1's tree database; hold buffers free, as committed in 467a446
+     - clock tree, second step
+     - 3.5 ps
+     - 0
+     - -19.9 ps
+     - 
+     - 
+     - 7,367 um2
+     - ``clock_tree.rst``
+   * - P5, C4
+     - scratch sessions on F1's netlist, commit 42e54a1
+     - placement with partial blockages, then the clock tree
+     - 18.4 ps placed, 7.2 ps at the tree
+     - 0
+     - -45.9 ps at the tree; +5.0 ps after a second round of hold repair
+     - 0 (trial route at placement)
+     - 
+     - 6,610 um2 placed, 7,337 um2 at the tree
+     - ``placement.rst``, ``clock_tree.rst``
    * - W1
      - 259049b
      - power ratios on P3's synthesized netlist

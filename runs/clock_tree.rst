@@ -247,3 +247,66 @@ None of the three left overflow (G5: ``Total 4322749 616191 14.25% 0 / 0 / 0``),
 margin, not the fresh route as such, moved the clocks apart. The flow now routes with no margin and the clock nets on M4 to M7
 (commit d1fd4f9), keeps the last route fresh, and legalizes only the repairs' cells before it. The stage report
 lists the five longest clock detours.
+
+Hold buffers (runs C3 and C4)
+-----------------------------
+
+Run F1's tree database holds 7,861 cells whose names the hold repair gives (7,860 ``BUFx2_ASAP7_75t_R``, one
+``BUFx6f``), 16% of its 57,146 cells. A scratch script (not committed) followed each chain of them from its source to
+the cells that it feeds. By their ends, in buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - buffers
+   * - ``through_in_data`` ports
+     - stage-1 registers
+     - 1,728
+   * - ``pix_in_data`` ports
+     - input registers
+     - 582
+   * - ``u_regs`` registers and logic (``cfg_clk``)
+     - ``u_params`` and logic (``core_clk``)
+     - about 2,700
+   * - registers
+     - the next scan input (QN to SI), ``u_output`` alone 922
+     - about 2,000
+   * - logic
+     - SRAM inputs
+     - about 230
+
+An input port's hold check launches from the reference register's early clock arrival (``at_mean_arrival``) and
+captures at the port register's late arrival, with no common path credited. At FF that was 44 ps on
+``through_in_data[5]`` (launch 265.7 ps, capture 294.2 ps plus 10 ps uncertainty and 5.5 ps hold time), filled by six
+``BUFx2`` of 12 to 15 ps each. Paths between the clocks carry 50 ps of hold uncertainty. About 2,000 of the buffers
+stood in the north band's west end, where F1's detailed routing left its second largest cluster of violations.
+
+Run C3 repeated the tree stage's second step (balancing, matching, repairs) on F1's ``4_1_tree.odb`` in a scratch
+folder at 4 threads, with ``HB1xp67`` to ``HB4xp67`` (RVT) free for the whole step. ``HB4xp67`` delays 34 ps at FF
+for 0.102 um2, against 13 ps for 0.073 um2 of ``BUFx2``. The repair used ``HB4xp67`` only; its report::
+
+    cells          53004 (7366.7 um2, SLVT 7.1%)
+    setup ss       worst slack 3.5 ps, TNS 0.0 ps
+    hold ss        worst slack -15.7 ps, TNS -15.7 ps
+    hold ff        worst slack -19.9 ps, TNS -22.9 ps
+
+with 3,716 ``HB4xp67`` and 3 ``BUFx2`` hold cells: 4,142 cells and 194 um2 fewer than F1 (7,560.4 um2). The miss is
+one scan link (``u_coef.pixel_coefficient[4]`` to ``u_row_lane_0.b0_address[2]/SI``, RSZ-0064). Commit 467a446
+frees the four cells for hold repair alone.
+
+Run C4 took run P5's placement (``placement.rst``) through both steps of the tree stage of commit 42e54a1 in the
+same scratch folder, at 8 threads. The round with the hold buffers stopped (RSZ-0064) with 3,559 endpoints found
+short at the start::
+
+    cells          52658 (7337.4 um2, SLVT 7.0%)
+    setup ss       worst slack 7.2 ps, TNS 0.0 ps
+    hold ss        worst slack -37.8 ps, TNS -244.2 ps
+    hold ff        worst slack -45.9 ps, TNS -4388.8 ps
+    clock pin slew 39.5 ps at most, at ss (u_coef.above[1][134]$_DFF_P_/CLK)
+
+The worst were the through-bus inputs, each with one ``HB4xp67``, whose stage-1 registers are clocked up to 42 ps
+after the mean at SS. A second round of ``repair_timing -hold`` with the usual cells, in a new session on that
+database, met hold at both corners (+6.5 ps SS, +5.0 ps FF) with 511 ``BUFx2`` more, 3,861 hold cells in all.
+Commit 0d93b4f adds that round after the first, at the tree and at global routing.

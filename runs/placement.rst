@@ -129,3 +129,65 @@ one cycle. Duplicating the operand registers per channel, or registering x and a
 would give that path about a gate of margin without changing the latency. Hold at FF before the tree was -4.9 ps on
 ``u_params.commit_done`` to ``u_regs.done_seen`` (a path between the clocks, with 50 ps of hold uncertainty) and
 -13.5 ps on the SRAM address pins. Both are left to hold repair after the clock tree.
+
+P5, partial blockages (scratch)
+-------------------------------
+
+Run P5 took run F1's synthesized netlist (the RTL and synthesis settings are unchanged) through the floorplan,
+global placement and placement of commit 42e54a1 in a scratch folder, at 8 threads, with the stage scripts run by
+hand. The floorplan now puts partial blockages of 50% in front of each reversal SRAM's pin edge (10 um deep, over
+the SRAM's height and halos) and on the north band's west 22 um, after the taps; global placement removes them once
+it is done. Cell cover of four spots, read from each stage's database by a scratch script (cells over the spot's
+area, macros and halos left out; not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - spot
+     - F1 after global placement
+     - F1 after placement
+     - F1 after the tree
+     - P5 after global placement
+     - P5 after placement
+   * - 10 um before the row lanes' SRAMs (x 35.7 to 45.7 um, y 2 to 62 um)
+     - 58.0%
+     - 89.7%
+     - 94.1%
+     - 28.0%
+     - 54.1%
+   * - 10 um before the column lanes' SRAMs (x 181.8 to 191.8 um)
+     - 58.0%
+     - 84.8%
+     - 92.4%
+     - 26.1%
+     - 47.2%
+   * - north band, x 58.1 to 80.1 um
+     - 62.6%
+     - 67.8%
+     - 96.1%
+     - 16.9%
+     - 21.4%
+   * - north band, x 102.1 to 169.2 um
+     - 2.1%
+     - 3.5%
+     - 4.8%
+     - 21.8%
+     - 23.7%
+
+The jump at placement in F1 came from the 831 cells that global placement had left on the row lanes' SRAMs and halos
+(1,051 on the column lanes'), which legalization pushed into the rows in front of them. P5's placement report::
+
+    cells          47729 (6610.3 um2, SLVT 7.2%)
+    utilization    55.3% (cells, taps and macros over the core)
+    setup ss       worst slack 18.4 ps, TNS 0.0 ps
+    region west    53.8 x 109.6 um, 5129 um2 free, cells placed in it 2973 um2, density 58.0%
+    region north   111.3 x 23.5 um, 2614 um2 free, cells placed in it 733 um2, density 28.0%
+
+Its trial global route used 12.06% of the tracks with no overflow (F1: 11.62%)::
+
+    Total          4323468        521502           12.06%             0 /  0 /  0
+
+Two other forms were tried and dropped. Left in place, the partial blockages stopped placement: detailed placement
+marks their sites as blocked, and the taps inside failed its row check (DPL-0004, DPL-0033). Hard blockages over
+the macros and their halos made global placement fail, over all macros by divergence (GPL-0305) and over the
+reversal SRAMs alone because the placer counted them into the north region's fixed area (GPL-0301).
