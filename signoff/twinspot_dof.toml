@@ -49,6 +49,18 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# AXI4-Lite: the interface specification ("Twinspot-DOF interface", Ports and Registers) ignores the protection
+# inputs and answers only OKAY (0) or SLVERR (2), so bit 0 of each response is always low.
+[[allow]]
+what = "unread_input"
+names = ["axi_awprot", "axi_arprot"]
+reason = "AxPROT is ignored by the interface specification: the block has no protected registers"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the responses are OKAY (0) or SLVERR (2) only, so bit 0 is always low"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n", "cfg_rst_n", "fabric_rst_n"]
