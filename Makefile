@@ -146,11 +146,22 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/route
 	$(call run,$(OPENROAD) -log $(BUILD)/logs/5_route.log flow/detail_route.tcl,5_route)
 	@cat $(BUILD)/reports/5_route.txt
 
-.PHONY: finish gds
+.PHONY: eco finish gds
+eco: $(BUILD)/5_2_eco.odb
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
-FINISH_INPUTS := $(BUILD)/5_route.odb flow/finish.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
+# ECO: setup and hold repaired on the extracted wires, the changed cells legalized with the rest locked, and their
+# nets routed again
+ECO_INPUTS := $(BUILD)/5_route.odb flow/eco.tcl flow/incremental.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
+$(BUILD)/stamps/eco: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS),'NUM_THREADS=$(NUM_THREADS)')
+
+$(BUILD)/5_2_eco.odb: $(BUILD)/stamps/eco
+	$(call run,$(OPENROAD) -log $(BUILD)/logs/5_2_eco.log flow/eco.tcl,5_2_eco)
+	@cat $(BUILD)/reports/5_2_eco.txt
+
+FINISH_INPUTS := $(BUILD)/5_2_eco.odb flow/finish.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
 $(BUILD)/stamps/finish: $(FINISH_INPUTS) FORCE
 	$(call stamp,$(FINISH_INPUTS),'NUM_THREADS=$(NUM_THREADS)')
 
@@ -181,5 +192,11 @@ $(BUILD)/6_final.gds: $(BUILD)/stamps/gds
 # layout picture, cells coloured by unit
 $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/image.py
 	$(PYTHON_EXE) flow/image.py $(BUILD)/reports/3_place_cells.txt $@
+
+# picture of the final layout, drawn from the GDS with the kit's layer colours
+.PHONY: layout-image
+layout-image: $(BUILD)/6_final.png
+$(BUILD)/6_final.png: $(BUILD)/6_final.gds flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/6_final.gds $(PLATFORM)/KLayout/asap7.lyp $@
 
 include flow/checks.mk

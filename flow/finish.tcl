@@ -5,7 +5,7 @@ source flow/twinspot_dof/setup.tcl
 source flow/twinspot_dof/clock.tcl
 set ::clock_tree_built 1
 
-load_stage $build/5_route.odb
+load_stage $build/5_2_eco.odb
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
