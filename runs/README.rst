@@ -168,6 +168,26 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 6,610 um2 placed, 7,337 um2 at the tree
      - ``placement.rst``, ``clock_tree.rst``
+   * - F2
+     - a clean clone of 0d93b4f with an empty build folder
+     - ``make signoff RECORD=1``: GDS, sign-off run (``SIGNOFF FAIL``), the project's checks on the final layout
+     - +15.3 ps (sign-off, SS)
+     - 0
+     - -11.9 ps (sign-off, FF; 19 scan-link endpoints)
+     - 0
+     - 0 router violations; DRC 0 in the windows checked
+     - 7,434 um2
+     - ``second_pass.rst``
+   * - E1
+     - scratch session on F2's routed database, the ECO script of the next commit
+     - ECO: hold repair on extracted wires, routed again
+     - +15.3 ps (flow)
+     - 0
+     - -3.1 ps (flow, FF)
+     - 
+     - 0 router violations
+     - 
+     - ``second_pass.rst``
    * - W1
      - 259049b
      - power ratios on P3's synthesized netlist
@@ -179,8 +199,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - ``power_synthesis.rst``
 
-Empty cells are figures that the stage does not give. No run has finished detailed routing, so no final DRC count
-exists. G4 and F1 are read from their stage reports, and G5's runs from the same report procedures in scratch
+Empty cells are figures that the stage does not give. F2 is the first run that finished detailed routing. G4 and F1 are read from their stage reports, and G5's runs from the same report procedures in scratch
 sessions.
 G2's timing figures come from the repair log before the final route, and G3's from the stage report on the fresh
 routes.

@@ -6,46 +6,46 @@ plane, and runs a first-order recursive filter forward and backward along every 
 core, restarting at occlusion edges. The block is hardened flat as `twinspot_dof` on ASAP7 at 800 MHz, with about
 47,700 placed cells and eight SRAMs. It also carries the noise reducer's 288-bit through-bus across its outline.
 
-![Placed layout, cells coloured by unit](runs/placed.png)
+![Routed layout of run F2](runs/routed.png)
 
-The picture is the placed design of run P4 (commit cc98e54). The eight SRAMs are grey: the four transpose banks
-stand in the middle, the row lanes' reversal SRAMs west of them and the column lanes' east. Row lane 0 is dark
-green and lane 1 light green, the coefficient unit cyan, the input blue, column lane 0 red and lane 1 pink, the
-output purple, the register file magenta in the north band, the active parameters light pink, the sequencer brown,
-the transpose control olive, and the through-bus orange along the west and east edges.
+The picture is the GDS of run F2 (commit 0d93b4f), drawn by `make layout-image`: M2 grey, M3 light blue, M4 green,
+M5 light orange, M6 orange, M7 purple, cell outlines black. The eight SRAMs are the open areas crossed only by M5 to
+M7: the four transpose banks in the middle, the row lanes' reversal SRAMs west of them and the column lanes' east.
+The placed design of run P4, with cells coloured by unit, is `runs/placed.png`.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| cells | about 50,000, at most 100,000 | 46,570 synthesized, 47,704 placed | S1, P4 |
-| sustained cycles per tile | at most 520 | 512 | bench `workload` |
-| setup at SS in `func`, placed, ideal clocks | worst slack no worse than -62 ps | +7.7 ps, TNS 0 | P4 |
-| outline | rectangle 2:1, 52% at RTL freeze | core 218.86 x 109.62 um, 52.4% at floorplan, 55.3% placed | P4 |
-| SLVT share | at most 32% | 7.24% | P4 |
-| flops behind clock gates | at least 90% | 99.45% (5,805 of 5,837) | P4 |
-| west region density at placement | at most 60% | 57.9% | P4 |
-| idle power, share of full load | at most 15% | 1.55% (estimate, see below) | W1 |
-| quarter load, share of full load | at most 40% | 32.64% (estimate, see below) | W1 |
-| clock-pin slew | sign-off's bar, 60 ps at TT | 44.1 ps at SS after the tree, 58.2 ps at SS after global route | C2, F1 |
-| static IR drop | 3% per rail | not run | |
-| sign-off | SIGNOFF PASS | not reached: function checks and coverage pass; the first `make signoff` (F1) was stopped in detailed routing (8,696 violations after seven iterations) | F1 |
+| cells | about 50,000, at most 100,000 | 46,570 synthesized, 53,828 placed after routing (44,060 logic cells by sign-off's count) | F2 |
+| sustained cycles per tile | at most 520 | 512 | bench `workload`, F2 |
+| setup at SS in `func` | met | +15.3 ps after routing (sign-off) | F2 |
+| hold at SS, TT, FF | met | -5.6, -7.1 and -11.9 ps after routing (19 scan-link endpoints at FF) | F2 |
+| outline | rectangle 2:1, 52% at RTL freeze | core 218.86 x 109.62 um, 52.4% at floorplan, 58.77% routed | P4, F2 |
+| SLVT share | at most 32% | 7.04% | F2 |
+| flops behind clock gates | at least 90% | 99.45% (5,805 of 5,837) | F2 |
+| west region density | at most 60% at the first placement | 58.0% placed; 63.49% on the final layout, which the project's final report fails | F2 |
+| idle power, share of full load | at most 15% | 6.67% on the routed netlist | F2 |
+| quarter load, share of full load | at most 40% | 41.21% on the routed netlist (missed) | F2 |
+| clock-pin slew | 60 ps at TT | 36.5 ps | F2 |
+| port-register skew | sign-off's bar for ASAP7 | 53.4 ps, passed | F2 |
+| static IR drop | 3% per rail | 1.30% (9.1 mV) | F2 |
+| routing and DRC | no violation | 0 router violations; DRC 0 in the windows the tool checked | F2 |
+| sign-off | SIGNOFF PASS | not reached: `SIGNOFF FAIL` in F2, where every check but slack (hold), electrical (slew, port buffers) and structure passed its own items, the rest failing only on stale pending rows | F2 |
 
-Runs S1, W1, P1 to P4, C2, G2 to G5 and F1 are recorded in `runs/`. P4 is the CI script's run on a clean clone of
-commit cc98e54, and its figures come from the flow's placement report and the project's `scripts/report_placement.tcl`.
-C2 is the clock-tree stage of commit 3e48ef8 on that placement. F1 is the first `make signoff`, in a clean clone with
-an empty build folder (commit 04e3286 to the tree, d1fd4f9 from global routing on; run record "First full pass (run
-F1)"); its synthesis, placement and tree gave P4's and C2's figures again.
+Runs S1, W1, P1 to P5, C2 to C4, G2 to G5, F1 and F2 are recorded in `runs/`. F2 is `make signoff RECORD=1` in a
+clean clone of commit 0d93b4f with an empty build folder, from 00:26 to 03:39 UTC on 2026-12-26 (run record "Second
+full pass (run F2)"); its figures above come from its stage reports, its sign-off report and the project's checks on
+its final layout. P4 is the CI script's run on a clean clone of commit cc98e54.
 
-The power ratios were measured on the synthesized netlist at TT with each run's activity, without a clock tree or
-parasitics. They are early estimates: the routed figures, which the specification asks for, come with the routed
-netlist. SRAM power rests on scaled views of the kit's typical-only SRAM models and is an estimate throughout.
+SRAM power rests on scaled views of the kit's typical-only SRAM models and is an estimate throughout; the power
+ratios use standard-cell power, as the specification asks.
 
 ## Status
 
 The RTL is frozen at commit 3e48ef8, with the outline fixed at 218.862 x 109.62 um (52% utilization of the
 synthesized cells and macros, derived in `doc/plan.rst`). The RTL itself is unchanged since commit 5d2cabe: the
-clock-tree and routing problems of the first pass were fixed in the flow, and none called for an RTL change.
+problems of the two full passes were fixed in the flow, and none called for an RTL change.
 
 Closed:
 
@@ -55,28 +55,30 @@ Closed:
   which also pass at `LANES = 1`
 * sign-off's function checks in CI: `signoff run signoff/twinspot_dof.toml --only lock,design,bench,mutants,coverage`
   passes (mutants 27 of 30, control 19 of 20, lines and branches 100% with the saturation of DR-13 excluded)
-* the flow through placement on the planned floorplan, meeting setup at SS with ideal clocks
-* the clock tree with its groups balanced (run C2): setup +4.7 ps at SS, hold -1.1 ps at FF before routing
-* global routing with the clocks in balance (run F1, commit d1fd4f9): no overflow, hold -3.9 ps at FF and +6.1 ps
-  at SS, `cfg_clk` 9 ps before `core_clk` at SS, clock-pin slew 58.2 ps at SS. The 15% routing margin of earlier
-  runs had made the router detour clock nets by up to 190 um around one full corner (runs G3 to G5)
+* the first whole `make signoff` to reach a verdict on every check (run F2): placement, clock tree and global route
+  with no overflow, detailed routing to 0 violations in 17 iterations (1 hour 18 minutes), GDS, and a sign-off run
+  in which gatesim, equiv, rtl, crossings, placement, macros, grid, routing, antenna, power, ir (1.30%), drc, lvs,
+  corners, parasitics, clocks (slew 36.5 ps, port skew 53.4 ps), sdc, constrained and exceptions passed all their
+  own items; the scan shift simulation and the four-state reset check pass on the final netlist
+* the causes of F1's stalled detailed routing: cells packed to over 90% before the reversal SRAMs' pin edges and on
+  the north band's west end, and 7,861 hold buffers; partial blockages for global placement and the kit's hold
+  buffers (runs P5, C3, C4) cut these to 54 to 64% and 4,161
 
-Open:
+Open (each stands in `signoff/pending` with its figure):
 
-* detailed routing, finishing, GDS and the first whole `make signoff`. F1's detailed routing went from 32,278
-  violations after its first iteration to 8,696 after its seventh (15 to 24 minutes each) and was stopped in its
-  eighth, so no routed, extracted or signed-off figure exists yet. Nine in ten of the violations lie
-  in front of the row and column lanes' reversal SRAMs, whose pins all sit on one edge, and in the north corner,
-  where cells cover 72 to 95% of the rows: the next change lowers the cell density there in the floorplan (run
-  record "First full pass (run F1)", section Detailed route). `make signoff` rebuilds to GDS, runs the sign-off tool
-  and the project's checks on the final layout, and gives each a verdict, but its verdict logic has only been
-  tried with stand-in commands
-* the setup misses that the flow sees from `scan_en` (-46.6 ps at SS after global route), which sign-off holds low
-  in `func`; sign-off's own reading of them in `shift` needs the routed layout
-* the power ratios on the routed netlist, IR drop, and every layout and timing check of sign-off
+* hold after routing: 19 scan-link endpoints at FF, worst -11.9 ps (one at SS and TT). The ECO stage
+  (`make eco`, between detailed routing and finishing) repairs on the extracted wires; tried once in a scratch
+  folder on F2's routed database (run E1), it took the flow's own hold reading from -23.5/-16.3 ps to -6.6/-3.1 ps
+  at SS/FF with 136 buffers and routed back to 0 violations in 35 minutes, setup unchanged. No `make signoff` has
+  run with it yet, so sign-off's reading after it is not known
+* electrical: 43 pins over the 0.32 ns slew limit at SS, and 47 ports with no buffer between port and logic
+* the quarter-load power ratio on the routed netlist, 41.21% against 40%
+* the west region's density on the final layout, 63.49%, which the project's final report fails against the 60%
+  that the plan applies at the first placement
+* F2's sign-off run failed also on 20 pending rows that had nothing under them and on the structure items for the
+  AXI protection inputs and response bit 0; commit a35ecb3 removes those rows and lists the AXI bits under
+  `[[allow]]`, and no whole run has been made since
 * four mutants survive because they change no port in any cycle of the bench (listed in `doc/verification.rst`)
-
-Every miss stands in `signoff/pending` with its figure.
 
 ## Tools
 
@@ -99,8 +101,10 @@ reset check and scan shift simulation, each of whose checks is also shown failin
 | `make floorplan` | `2_floorplan.odb`, with macros, pins, taps and the power grid |
 | `make place` | `3_place.odb`, with scan chains, repaired and legal |
 | `make image` | `3_place.png` |
+| `make layout-image` | `6_final.png`, the final GDS drawn with its signal metals |
 | `make tree`, `make cts` | `4_1_tree.odb` from the tree builder, `4_cts.odb` balanced and repaired |
 | `make global-route`, `make route` | `5_1_grt.odb` balanced again and repaired, `5_route.odb` with fill and wires |
+| `make eco` | `5_2_eco.odb`, repaired on the extracted wires and routed again |
 | `make finish`, `make gds` | `6_final.odb`, `.def`, `.v` and `.spef`, and `6_final.gds` |
 | `make signoff` | the GDS, `signoff run signoff/twinspot_dof.toml` and the project's checks on the final layout |
 | `make power-ratios` | idle and quarter-load ratios on the synthesized netlist |
