@@ -161,3 +161,13 @@ flow's stages and the project's scripts.
      - Each reset passes its synchronizer as data, so assertion is synchronous too, and the minimum reset length
        counts the two stages.
      - bench run ``cfg_reset`` at random phases with a commit pending, signoff check ``crossings``
+
+Status after the second full pass
+---------------------------------
+
+Run F2 (record "Second full pass (run F2)") gave the routed evidence for the rows that name the routed netlist or a
+sign-off check. The quarter-load ratio on the routed netlist is 41.21%, over the 40% that DR-11 set out to keep
+(32.64% on the synthesized netlist); idle is 6.67%, so the gates of DR-10 and DR-11 stop most of the idle power but
+the fixed power of the tree and the hold cells is still too high at quarter load. That row stays open. The west
+region's density was 58.0% at the first placement, within DR-9's 60%, and 63.49% on the final layout. Sign-off's
+checks ``crossings`` (DR-24) and ``macros`` (DR-19) passed all their items on F2's layout.
