@@ -109,6 +109,48 @@ figures as ``func``. Both structure items follow from the interface specificatio
 responses ``OKAY`` or ``SLVERR`` only); commit a35ecb3 lists them under ``[[allow]]``, and ``signoff run --only
 structure`` on F2's databases in a scratch folder then found nothing under the structure row.
 
+Timing by mode and corner, from the sign-off run (``report.json`` and its slack items; a corner whose check passed
+has no negative slack, so its total is 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - hold TNS, endpoints missing
+   * - ``func`` SS
+     - +15.3 ps
+     - 0
+     - -5.6 ps
+     - -5.6 ps, 1
+   * - ``func`` TT
+     - +377.0 ps
+     - 0
+     - -7.1 ps
+     - -7.1 ps, 1
+   * - ``func`` FF
+     - +412.8 ps
+     - 0
+     - -11.9 ps
+     - -66.8 ps, 19
+   * - ``shift`` SS
+     - +727.2 ps
+     - 0
+     - -5.6 ps
+     - -5.6 ps, 1
+   * - ``shift`` TT
+     - +867.2 ps
+     - 0
+     - -7.1 ps
+     - -7.1 ps, 1
+   * - ``shift`` FF
+     - +943.4 ps
+     - 0
+     - -11.9 ps
+     - -66.8 ps, 19
+
 Figures from the run's ``report.json``:
 
 .. list-table::
