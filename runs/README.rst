@@ -178,6 +178,16 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 0 router violations; DRC 0 in the windows checked
      - 7,434 um2
      - ``second_pass.rst``
+   * - F2b
+     - a35ecb3's configuration and pending list, on F2's build folder
+     - ``signoff run`` alone: ``SIGNOFF OPEN``, 26 passed, open slack and electrical
+     - +15.3 ps (SS)
+     - 0
+     - -11.9 ps (FF)
+     - 
+     - DRC 0 in the windows checked
+     - 7,434 um2
+     - ``second_pass.rst``
    * - E1
      - scratch session on F2's routed database, the ECO script of the next commit
      - ECO: hold repair on extracted wires, routed again

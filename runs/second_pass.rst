@@ -205,6 +205,19 @@ applies that limit at the first placement (58.0% in this run), and the tree's an
 The quarter-load ratio was 32.64% on the synthesized netlist (run W1); the tree, the hold cells and the wires raise
 the fixed part of the power.
 
+Sign-off again on F2's layout (run F2b)
+---------------------------------------
+
+With the pending list and ``[[allow]]`` entries of commit a35ecb3, ``signoff run signoff/twinspot_dof.toml -j 4 --out
+build/signoff_f2b`` ran on the same build folder (F2's databases, GDS and netlists, unchanged) from 03:39 to 04:15
+UTC. Its last line::
+
+    SIGNOFF OPEN twinspot_dof (not signed off): 26 passed; open: slack, electrical; not applicable: lock, frozen,
+    antenna, rebuilt, levels, faults
+
+``record`` compared 22 figures with ``runs/signoff.csv`` and passed, ``structure`` passed 7 of 7 items, and slack
+and electrical gave F2's figures again. This run is ``signoff run`` alone, not a whole ``make signoff``.
+
 ECO on the routed database (run E1)
 -----------------------------------
 
@@ -238,4 +251,4 @@ What remains
 * The quarter-load power ratio (41.21% against 40%) and the west region's density on the final layout.
 * The DRC check ran the deck on 56 of 276 windows, as the tool chooses.
 
-The pending list after this run names only these items (commit a35ecb3).
+The pending list after this run names only these items (commit a35ecb3), and run F2b shows that it matches.

@@ -31,9 +31,9 @@ The placed design of run P4, with cells coloured by unit, is `runs/placed.png`.
 | port-register skew | sign-off's bar for ASAP7 | 53.4 ps, passed | F2 |
 | static IR drop | 3% per rail | 1.30% (9.1 mV) | F2 |
 | routing and DRC | no violation | 0 router violations; DRC 0 in the windows the tool checked | F2 |
-| sign-off | SIGNOFF PASS | not reached: `SIGNOFF FAIL` in F2, where every check but slack (hold), electrical (slew, port buffers) and structure passed its own items, the rest failing only on stale pending rows | F2 |
+| sign-off | SIGNOFF PASS | not reached: `SIGNOFF FAIL` in F2's `make signoff` (stale pending rows, AXI structure items); `SIGNOFF OPEN` with the pending list corrected (F2b, the sign-off run alone on F2's layout): 26 passed, open slack (hold) and electrical (slew, port buffers) | F2, F2b |
 
-Runs S1, W1, P1 to P5, C2 to C4, G2 to G5, F1 and F2 are recorded in `runs/`. F2 is `make signoff RECORD=1` in a
+Runs S1, W1, P1 to P5, C2 to C4, G2 to G5, F1, F2, F2b and E1 are recorded in `runs/`. F2 is `make signoff RECORD=1` in a
 clean clone of commit 0d93b4f with an empty build folder, from 00:26 to 03:39 UTC on 2026-12-26 (run record "Second
 full pass (run F2)"); its figures above come from its stage reports, its sign-off report and the project's checks on
 its final layout. P4 is the CI script's run on a clean clone of commit cc98e54.
@@ -77,7 +77,8 @@ Open (each stands in `signoff/pending` with its figure):
   that the plan applies at the first placement
 * F2's sign-off run failed also on 20 pending rows that had nothing under them and on the structure items for the
   AXI protection inputs and response bit 0; commit a35ecb3 removes those rows and lists the AXI bits under
-  `[[allow]]`, and no whole run has been made since
+  `[[allow]]`. The sign-off run alone on F2's layout then gave `SIGNOFF OPEN` with only slack and electrical open
+  (run F2b); no whole `make signoff` has been made since
 * four mutants survive because they change no port in any cycle of the bench (listed in `doc/verification.rst`)
 
 ## Tools
