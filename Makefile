@@ -1,6 +1,6 @@
 DESIGN      := twinspot_dof
 LANES       ?= 2
-NUM_THREADS ?= 8
+NUM_THREADS ?= 12
 
 BUILD    := build/$(DESIGN)
 KIT      := build/kit

@@ -291,8 +291,9 @@ M9 straps land on these pins.
      - vertical
      - 0.12 um
      - 5.4 um
-     - 0.3 um
-     - joins the rails and the macros' M4 supply bars
+     - 1.134 um
+     - joins the rails and the macros' M4 supply bars; the first ``VDD`` strap's west edge is at x 5.586 um on the
+       die (floorplan of trial T6), and each pair stands 1.48 um from the edges between the placement regions
    * - M6
      - horizontal
      - 0.288 um

@@ -73,48 +73,6 @@ set eco_hold_margin_ps $hold_margin_ps
 # three rounds, since its estimates read the nets that it buffers lighter than the extraction after routing.
 set eco_slew_margin_pct 15
 
-# Through-bus repeaters on the routed wires, from each through_in port and each first-stage flop to the next flop,
-# through buffers, inverters and hold cells. At global route the search in the flow's library stopped at the first
-# hold cell, and in run F3 it reached 27 of the bus's 800 buffers, so the ECO sets the rest.
-proc through_repeaters_to_downsize {} {
-  set block [ord::get_db_block]
-  set front {}
-  foreach bterm [$block getBTerms] {
-    if {[string match through_in* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-      lappend front [$bterm getNet]
-    }
-  }
-  foreach inst [unit_instances u_through] {
-    if {[string match {*stage_1_*} [$inst getName]] && [is_flop $inst]} {
-      lappend front [[$inst findITerm QN] getNet]
-    }
-  }
-  set found {}
-  set seen [dict create]
-  while {[llength $front]} {
-    set front [lassign $front net]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(BUF|INV|HB)} $master]} {
-        continue
-      }
-      if {[string match BUF* $master] && ![string match BUFx2_* $master] && ![regexp {^hold[0-9]+$} [$inst getName]]} {
-        lappend found $inst
-      }
-      lappend front [[$inst findITerm Y] getNet]
-    }
-  }
-  return $found
-}
-
 set eco_rounds 3
 set changed_total 0
 set violations 0

@@ -740,7 +740,8 @@ proc report_hold_cells {file} {
 }
 
 # Buffers on the through-bus's wires: from each through_in port to the first stage, and from the first stage's
-# flops to the second stage, through buffers and inverters. Hold cells stay as they are.
+# flops to the second stage. The search passes through buffers, inverters and hold cells, and returns the buffers
+# that are not hold cells. In run F3 it stopped at the first hold cell and found 27 of the bus's 800 buffers.
 proc through_bus_repeaters {} {
   set block [ord::get_db_block]
   set front {}
@@ -768,14 +769,22 @@ proc through_bus_repeaters {} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {![regexp {^(BUF|INV)} $master] || [regexp {^hold[0-9]+$} [$inst getName]]} {
+      if {![regexp {^(BUF|INV|HB)} $master]} {
         continue
       }
-      if {[string match BUF* $master]} {
+      if {[string match BUF* $master] && ![regexp {^hold[0-9]+$} [$inst getName]]} {
         dict set found [$inst getName] $inst
       }
       lappend front [[$inst findITerm Y] getNet]
     }
   }
   return [dict values $found]
+}
+
+# The through-bus repeaters that are larger than the smallest buffer. BUFx2 of any threshold stays, which keeps the
+# port buffers on through_in as placement made them.
+proc through_repeaters_to_downsize {} {
+  lmap inst [through_bus_repeaters] {
+    expr {[string match BUFx2_* [[$inst getMaster] getName]] ? [continue] : $inst}
+  }
 }

@@ -70,11 +70,9 @@ puts "global route: $mended scan links with a hold buffer"
 # the 288 inter-stage nets carried 576 BUFx12f and took 0.93 mW in the full and quarter windows, and BUFx2 in their
 # place read 0.30 mW less on the same wires (power group record of F2).
 set downsized 0
-foreach inst [through_bus_repeaters] {
-  if {[[$inst getMaster] getName] ne $through_repeater_cell} {
-    replace_cell [get_cells [list [$inst getName]]] $through_repeater_cell
-    incr downsized
-  }
+foreach inst [through_repeaters_to_downsize] {
+  replace_cell [get_cells [list [$inst getName]]] $through_repeater_cell
+  incr downsized
 }
 puts "global route: $downsized through-bus repeaters set to $through_repeater_cell"
 repair_design -slew_margin $slew_margin_pct

@@ -126,7 +126,7 @@ detailed routing, it took 21.5 and 20.9 minutes (14 passed, 0 failed).
 | `make ci` | the checks above, ending in a line of passed and failed steps |
 
 `build/` is a link to a cache folder in the working checkout and a plain folder elsewhere. Each stage saves its
-database and reruns only when the content of its inputs changes. The thread count is pinned (`NUM_THREADS = 8`), so
+database and reruns only when the content of its inputs changes. The thread count is pinned (`NUM_THREADS = 12`), so
 a run repeats exactly.
 
 ## Layout of the repository
