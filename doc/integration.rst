@@ -28,7 +28,7 @@ the exact order is given by the DEF that the layout writes.
      - span
    * - ``pix_in_*``
      - north
-     - over the west region, from the west corner to the first bank's halo
+     - over the north band's first 20 um, east of the west region
    * - ``axi_*``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``, ``fabric_rst_n``, ``scan_en``
      - north
      - over the middle region, above the four banks

@@ -47,7 +47,10 @@ Stages
        resources); hold cells 45, 522, 1,534; 27 through-bus repeaters set to ``BUFx2``
 
 Detailed routing began at 06:57. After 33 iterations, at 10:13, it stood at 9 violations, and the run was still in
-detailed routing when this pass had to land, so F3 has no ECO stage, GDS or sign-off verdict yet::
+detailed routing when that session had to land. The session's stop ended it: F3 has no ECO stage, GDS or sign-off
+verdict. Its router report after iteration 35 (10:09) still held 9 violations, all on M4 (and one on M2) at
+x = 58.6 to 58.9 um, among them shorts of ``beat_data`` and ``coefficient_table`` bits to the ``VDD`` strap's via
+stack::
 
     13907 3278 2972 520 249 243 178 163 162 147 95 77 46 39 31 31 14 14 14 12 12 10 9 9 9 9 9 9 9 9 9 32 9
 
@@ -193,6 +196,7 @@ Weaknesses seen and left for the next run
 * Setup repair now keeps every buffer (``-skip_buffer_removal``) so that the port buffers stay. No run checked
   whether buffer removal would have taken them out.
 * The last violations of detailed routing sit at the north band's west end, where ``dof_input`` now gathers
-  (above). A remedy must keep the west region under 60% on the final layout.
+  (above). A remedy must keep the west region under 60% on the final layout. Trials T5 and T6 and run F4
+  (fourth-pass record) took this up.
 * The functional class is now most of the hold cells. ``core_clk``'s groups still spread over about 127 ps at SS
   after the tree, and the balancing works at SS only.

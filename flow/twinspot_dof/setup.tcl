@@ -21,15 +21,17 @@ set channel_rows 14.0
 # units of each placement region
 set lane_indices [expr {$lanes == 2 ? {0 1} : {0}}]
 set reset_synchronizers {u_core_reset_sync u_cfg_reset_sync u_fabric_reset_sync}
-# The through-bus's first stage stands in the north band. With it and the input unit in the west region, run F2
-# covered 63.5% of its free area on the final layout, while the north band held 36% after the tree. Run F3 also put
-# the input unit in the north band: its 84 beat flops, fed from pins over the west region and driving dof_coef, were
-# drawn against the band's west edge beside the 512 table lines into dof_coef, and detailed routing stalled there at
-# 9 violations. Back in the west region the unit adds about one point to its density (trial T6: 56.6% at placement).
+# The input unit and the through-bus's first stage stand in the north band. With them in the west region, run F2
+# covered 63.5% of its free area on the final layout, while the north band held 36% after the tree. In run F3 the
+# pixel pins stood over the west region, and the input unit's beat registers were drawn against the band's west edge
+# beside the 512 table lines into dof_coef, where detailed routing stalled. In run F4 the unit stood in the west
+# region again, under its pins in the region's north-west corner with dof_coef, the through-bus's input pins and the
+# port paths' hold cells, and detailed routing still had 836 violations after 10 iterations, most of them there. The
+# pixel pins now stand over the band's west end (pins.tcl), between the unit's inputs and dof_coef.
 set region_units [dict create \
-  west [concat u_input u_coef [lmap lane $lane_indices {string cat u_row_lane_ $lane}]] \
+  west [concat u_coef [lmap lane $lane_indices {string cat u_row_lane_ $lane}]] \
   middle {u_transpose} \
-  north [concat u_sequencer u_regs u_params $reset_synchronizers] \
+  north [concat u_input u_sequencer u_regs u_params $reset_synchronizers] \
   east [concat [lmap lane $lane_indices {string cat u_col_lane_ $lane}] u_output]]
 set through_stage_regions {north east}
 
