@@ -1,5 +1,5 @@
-Fourth full pass (run F4)
-=========================
+Fourth and fifth full passes (runs F4 and F5)
+=============================================
 
 Run F4 is ``make signoff RECORD=1`` in a clean clone with an empty build folder. It started at 10:58:52 UTC on
 2026-12-26 from commit 9b95f18, at 12 threads for every stage.
@@ -116,3 +116,42 @@ Stages
      - 52,600 cells, 7,188.2 um2; setup +0.4 ps SS; hold -3.2 ps SS, -11.8 ps FF (one endpoint,
        ``through_in_data[156]`` to its first-stage flop); no overflow (13.57% of the resources); hold cells 34,
        463, 1,692; 498 through-bus repeaters set to ``BUFx2``
+
+Detailed routing began at 11:45. The violations after each iteration were::
+
+    19900 4754 4348 1432 1112 1017 980 953 850 836
+
+against F3's 13,907, 3,278, 2,972, 520, 249, 243, 178, 163, 162 and 147 in the same iterations, each of which took
+about five minutes from the fifth on. The router's report after the tenth iteration (13:08) held 732 violations
+(291 end-of-line keep-out, 230 shorts, 64 end-of-line spacing, 62 cut spacing; 227 on M4, 220 on M2, 134 on M3),
+and every one stood in one of two places:
+
+* 607 in the west region's north-west corner, most of them at x = 8 to 12 um, y = 100 to 108 um. After the tree the
+  window x = 4.3 to 20 um, y = 100 to 111.8 um held cells over 92% of its area: 580 cells of ``u_coef``, 89 of
+  ``u_input``, 235 ``BUFx2`` and 169 ``HB4xp67``. After global route the buffers there were 208 through-bus input
+  port buffers, each behind a hold cell, 130 hold cells on ``through_in_data`` and 79 on ``pix_in_data``. The
+  ``pix_in`` pins, which the flow orders after a first placement without them, stood at x = 2.3 to 41.6 um over
+  that corner (at x = 49.8 to 58.1 um in F3), and the ``through_in`` pins at y = 84.8 to 112.4 um on the west
+  edge, as in F3. F3's window held 88% after global route (602 cells of ``u_coef``, no ``u_input``), and its router
+  cleared it.
+* 125 in the north band at x = 78 to 95 um, y = 96 to 108 um, where ``u_params`` meets ``u_regs``: that window held
+  73% after global route, with 263 hold cells, 69 of them on ``u_regs`` outputs.
+
+F4 was stopped at 13:19 in its eleventh iteration. With about five minutes an iteration and the corner at 92%, it
+could not have reached sign-off within the session, and its floorplan needed a change in any case.
+
+**Port buffers onto their pins (probe T7).** A scratch copy of F4's placement script moved each of the 864 port
+buffers onto its pin before repair and legalization. The placement equalled F4's within a few cells (west region
+56.4%, the corner window 79% against F4's 81% after placement), because the buffers already stood by their pins:
+the through-bus's input pins themselves stand in the corner, since the flow orders each edge's pins by the cells
+that they reach and the first stage is in the north band. The change was not kept.
+
+Run F5
+------
+
+Run F5 is ``make signoff RECORD=1`` in a clean clone with an empty build folder. It started at 13:20:02 UTC from
+commit 621499f, at 12 threads. It is F4 with ``dof_input`` in the north band again and the ``pix_in`` pins over the
+north band's first 20 um (x = 58.1 to 78.1 um), as in trial T5: the unit's inputs then come from the north and its
+outputs go west into ``dof_coef``, so that it no longer lies against the band's west edge, and the west region's
+north-west corner keeps only what F3 had there, which F3's router cleared. The M5 pairs stay 1.48 um from the
+region edges, and the through-bus search passes hold cells.
