@@ -155,3 +155,54 @@ north band's first 20 um (x = 58.1 to 78.1 um), as in trial T5: the unit's input
 outputs go west into ``dof_coef``, so that it no longer lies against the band's west edge, and the west region's
 north-west corner keeps only what F3 had there, which F3's router cleared. The M5 pairs stay 1.48 um from the
 region edges, and the through-bus search passes hold cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - database written
+     - figures from the stage's report
+   * - synthesis
+     - 13:21:27
+     - 46,661 cells, as in F3 and F4
+   * - floorplan
+     - 13:22:55
+     - through-bus: 291 cells in the north band, 870 in the east region; ``pix_in`` pins at x = 58.2 to 78.1 um
+       after the first placement
+   * - global placement
+     - 13:34:21
+     - west region 52.5%, north band 31.7% before legalization and repair
+   * - placement
+     - 13:37:32
+     - 48,674 cells, 6,650.1 um2; 456 input and 408 output port buffers; setup +5.4 ps at SS; west region 55.3%,
+       north band 35.0%, east region 55.3%
+   * - clock tree
+     - 13:48:24
+     - 52,032 cells, 7,214.7 um2; setup +14.8 ps SS; hold +11.4 ps SS, +2.9 ps FF; clock-pin slew 40.1 ps SS;
+       ``core_clk`` skew 130.1 ps (rise) at SS; hold cells 28 scan link, 297 port, 1,471 functional
+   * - global route
+     - 14:09:54
+     - 52,386 cells, 7,165.2 um2; setup +5.8 ps SS; hold +2.1 ps SS, +2.0 ps FF; no overflow (13.61% of the
+       resources); hold cells 52, 413, 1,555; 472 through-bus repeaters set to ``BUFx2``
+
+Judged at global route against the windows where F3 and F4 stalled, by the same scratch scripts (cell area over
+the window's area, cells counted by their centre):
+
+.. list-table::
+   :header-rows: 1
+
+   * - window, after global route
+     - F3
+     - F4
+     - F5
+   * - west region's north-west corner, x = 4.3 to 20 um, y = 100 to 111.8 um
+     - 88.2%
+     - 92.0%
+     - 76.4%
+   * - north band at x = 78 to 93 um
+     - 72.6%
+     - 64.3%
+     - 62.6%
+
+At placement, the 0.5 um column at the north band's west edge held 390 signal pins (F3 442, F4 311), now without
+an M5 pair in it. No overflow and timing within the flow's margins, so detailed routing went ahead.
