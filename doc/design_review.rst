@@ -194,3 +194,22 @@ The two weaknesses that the verification plan listed after the freeze are closed
 reads 0 after a configuration reset until the next commit, and the bench runs ``cfg_reset`` and ``both_resets``
 check it. The assertions of the sequencer, the transpose and the reversal SRAM wrapper check only once their domain
 was seen in reset, and the reset runs start from random states with every assertion on.
+
+Status during the fourth and fifth passes
+-----------------------------------------
+
+No run with the closure changes has reached sign-off, so DR-9, DR-10 and DR-11 keep the status above, and the
+figures below stop at global route (record of the fourth and fifth full passes).
+
+For DR-9, the north band's remedy met detailed routing twice. With ``dof_input`` in the north band and its pins over
+the west region (run F3), its beat registers gathered against the band's west edge beside the table's lines into
+``dof_coef``, under an M5 strap pair, and the router stalled there at 9 violations. With ``dof_input`` back in the
+west region (run F4, 56.6% at placement), the unit, its pins, the through-bus's input pins and the port paths' hold
+cells met ``dof_coef`` in the region's north-west corner at 92%, and the router held 732 violations there and in the
+north band after 10 iterations. Run F5 keeps ``dof_input`` in the north band with its pins over the band's west end
+and the M5 pairs 1.48 um from the region edges: west region 55.3% at placement, the corner at 76% after global route,
+no overflow. Its final density waits for its routed layout.
+
+For DR-10 and DR-11, the flow library's through-bus search now passes hold cells, and global route set 472 of the
+bus's repeaters to ``BUFx2`` in F5 (27 in F3). The quarter-load ratio on a routed netlist with them is not measured
+yet, and DR-11 stays open.

@@ -15,35 +15,38 @@ The placed design of run P4, with cells coloured by unit, is `runs/placed.png`.
 
 ## Targets
 
-The sign-off figures are still those of run F2, the last `make signoff` that finished. Run F3, which carries this
-pass's closure changes, was in detailed routing when this pass landed, so its figures stop at global route (run
-record "Third full pass (run F3)").
+The sign-off figures are still those of run F2, the last `make signoff` that finished. Runs F3 and F4, which carry
+the closure changes, stalled in detailed routing, and run F5 was in detailed routing when this pass landed, so their
+figures stop at global route (run records "Third full pass (run F3)" and "Fourth and fifth full passes (runs F4 and
+F5)").
 
 | target | specification | measured | run |
 |---|---|---|---|
-| cells | about 50,000, at most 100,000 | 46,661 synthesized; 52,499 after global route (F3); 53,828 after routing in F2 | F3, F2 |
+| cells | about 50,000, at most 100,000 | 46,661 synthesized; 52,386 after global route (F5); 53,828 after routing in F2 | F5, F2 |
 | sustained cycles per tile | at most 520 | 512 | bench `workload`, F2 |
-| setup at SS in `func` | met | +15.3 ps after routing (sign-off, F2); +6.2 ps at global route (flow, F3) | F2, F3 |
+| setup at SS in `func` | met | +15.3 ps after routing (sign-off, F2); +5.8 ps at global route (flow, F5) | F2, F5 |
 | hold at SS, TT, FF | met | -5.6, -7.1 and -11.9 ps after routing in F2 (19 endpoints at FF, 16 of them port paths); after the ECO rounds on F2's database, +5.1 ps with every mode and corner passed (sign-off, S-E2) | F2, S-E2 |
 | outline | rectangle 2:1, 52% at RTL freeze; die at most 25,922 um2 | core 218.86 x 109.62 um, die 227.50 x 113.94 um (25,921.6 um2) | P4, F2 |
-| SLVT share | at most 32% | 7.04% (F2); 7.4% at global route (F3) | F2, F3 |
+| SLVT share | at most 32% | 7.04% (F2); 7.3% at global route (F5) | F2, F5 |
 | flops behind clock gates | at least 90% | 99.45% (5,805 of 5,837) | F2 |
-| west region density | at most 60%, at the first placement and on the final layout | 55.6% at the first placement (F3); 58.4% after global route in trial T3 with the same floorplan; 63.49% on F2's final layout | F3, T3, F2 |
+| west region density | at most 60%, at the first placement and on the final layout | 55.3% at the first placement (F5); 58.4% after global route in trial T3 with F3's floorplan; 63.49% on F2's final layout | F5, T3, F2 |
 | idle power, share of full load | at most 15% | 6.67% on the routed netlist | F2 |
 | quarter load, share of full load | at most 40% | 41.21% on F2's routed netlist (missed); 39.68% with F2's 576 inter-stage repeaters set to `BUFx2` on the same wires, a trial | F2 |
 | slew | 320 ps at SS | 43 pins over in F2; none at any corner after three ECO rounds on F2's database (sign-off, S-E2) | F2, S-E2 |
-| port buffers | every used port | 47 ports without in F2; 456 input and 408 output buffers placed by their pins in F3 | F2, F3 |
+| port buffers | every used port | 47 ports without in F2; 456 input and 408 output buffers placed by their pins in F3, F4 and F5 | F2, F5 |
 | clock-pin slew | 60 ps at TT | 36.5 ps | F2 |
 | port-register skew | sign-off's bar for ASAP7 | 53.4 ps, passed | F2 |
 | static IR drop | 3% per rail | 1.30% (9.1 mV) | F2 |
 | routing and DRC | no violation | 0 router violations and DRC 0 in the windows the tool checked (F2) | F2 |
 | sign-off | SIGNOFF PASS | not reached: `SIGNOFF OPEN` on F2's layout (F2b), with slack and electrical open | F2b |
 
-Runs S1, W1, P1 to P5, C2 to C4, G2 to G5, F1, F2, F2b, E1, S-E1, T1, T3, T4, E2, S-E2 and F3 are recorded in `runs/`. F2 is
+Runs S1, W1, P1 to P5, C2 to C4, G2 to G5, F1, F2, F2b, E1, S-E1, T1, T3, T4, E2, S-E2, F3, T5, T6, T7, F4 and F5
+are recorded in `runs/`. F2 is
 `make signoff RECORD=1` in a clean clone of commit 0d93b4f with an empty build folder, from 00:26 to 03:39 UTC on
 2026-12-26 (run record "Second full pass (run F2)"). F3 is `make signoff RECORD=1` in a clean clone of commit
-b7f50ee, started at 05:56 UTC and fast-forwarded to c94298e before its ECO stage. P4 is the CI script's run on a
-clean clone of commit cc98e54.
+b7f50ee, started at 05:56 UTC and fast-forwarded to c94298e before its ECO stage. F4 and F5 are `make signoff
+RECORD=1` in clean clones of commits 9b95f18 (stopped in detailed routing) and 621499f (started at 13:20 UTC). P4 is
+the CI script's run on a clean clone of commit cc98e54.
 
 SRAM power rests on scaled views of the kit's typical-only SRAM models and is an estimate throughout; the power
 ratios use standard-cell power, as the specification asks.
@@ -66,9 +69,10 @@ Closed:
 * the first whole `make signoff` to reach a verdict on every check (run F2)
 * the closure changes of this pass, each judged in a trial before run F3: scan chains by clock gate (scan-link hold
   cells after the tree 1,338 in F2, 21 in F3), a buffer by every used port's pin, slew repair 20% under the limit
-  before routing, `dof_input` and the through-bus's first stage in the north band (west region 55.6% at the first
-  placement, 58.4% after global route in T3), and an ECO stage in rounds that repairs slew, setup and hold on the
-  extracted wires (on F2's database, sign-off then passed slack and every slew and capacitance item, run S-E2)
+  before routing, `dof_input` and the through-bus's first stage in the north band with the pixel pins over the band's
+  west end (west region 55.3% at the first placement in F5), M5 straps clear of the region edges, and an ECO stage in
+  rounds that repairs slew, setup and hold on the extracted wires (on F2's database, sign-off then passed slack and
+  every slew and capacitance item, run S-E2)
 * the power report by group (`make power-groups-final`): on F2's routed netlist the through-bus's inter-stage nets
   are the largest fixed group (0.93 mW in the full and quarter windows), and their repeaters go to `BUFx2`
 * hand-off views from `make handoff`, each read back in a fresh session and shown failing on a broken copy, built
@@ -77,9 +81,10 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure, or is named here):
 
-* run F3 was still in detailed routing (9 violations after 33 iterations, all on M4 at the north band's west end,
-  where `dof_input` now gathers) when this pass landed. Sign-off's reading of the
-  closure changes, the quarter-load ratio with the smaller repeaters and the west region's final density wait for it
+* no run with the closure changes has reached sign-off. F3 stalled in detailed routing at 9 violations at the north
+  band's west edge, and F4 at 732 after 10 iterations in the west region's north-west corner (both records give the
+  cause). Run F5 was in detailed routing when this pass landed. Sign-off's reading of the closure changes, the
+  quarter-load ratio with the smaller repeaters and the west region's final density wait for a finished run
 * the quarter-load power ratio on the routed netlist, 41.21% in F2 against 40%
 * the west region's density on the final layout, 63.49% in F2
 * release 1.0 (issue 11): the release run, the measured power ratios from it and the hand-off views built from it
@@ -107,7 +112,8 @@ synthesized netlist beside placement, the broken scan chains are cut from the gl
 detailed placement, and the checks of the placed design run side by side at the end. The console gives each step's
 verdict and time, and `build/ci` keeps its log. On a clean clone of commit 0ccae3c, with a layout run sharing the
 machine, CI took 24 minutes against 35 before; global placement alone took 12. On commits 43fc5ac and a8965ee, beside run F3's
-detailed routing, it took 21.5 and 20.9 minutes (14 passed, 0 failed).
+detailed routing, it took 21.5 and 20.9 minutes (14 passed, 0 failed), and on 9b95f18, beside run F4's tree and global
+route, 21.8 minutes (14 passed, 0 failed, global placement at 6 threads).
 
 | command | result |
 |---|---|
