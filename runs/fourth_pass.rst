@@ -206,3 +206,18 @@ the window's area, cells counted by their centre):
 
 At placement, the 0.5 um column at the north band's west edge held 390 signal pins (F3 442, F4 311), now without
 an M5 pair in it. No overflow and timing within the flow's margins, so detailed routing went ahead.
+
+Detailed routing began at 14:10. Its first iteration took about 35 minutes and each later one 2 to 10 minutes. The
+violations after each iteration, against F3's and F4's::
+
+    F5  17675 3388 2759 612 313 207 119 82 75 60 31
+    F3  13907 3278 2972 520 249 243 178 163 162 147 95
+    F4  19900 4754 4348 1432 1112 1017 980 953 850 836
+
+The router's report after the fifth iteration held 207 violations, all in the north band at x = 85 to 100 um,
+y = 90 to 110 um, and after the tenth 31 (15 end-of-line keep-out, 8 shorts, 5 end-of-line spacing, 3 metal spacing;
+18 on M2, 10 on M4, 3 on M3) at x = 91.8 to 97.4 um, y = 94.1 to 105.3 um. Neither the north band's west edge nor
+the west region's north-west corner holds any. That window is where ``u_regs`` meets ``u_params``: after global
+route x = 88 to 98 um held cells over 80% of its area, and x = 85 to 100 um held 374 hold cells, 192 on paths within
+``u_regs`` and 165 on paths from ``u_regs`` into ``u_params`` (a scratch script followed each hold cell back through
+buffers and hold cells to the cell that drives the chain, and forward to the first other cell).
