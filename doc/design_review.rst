@@ -208,7 +208,8 @@ west region (run F4, 56.6% at placement), the unit, its pins, the through-bus's 
 cells met ``dof_coef`` in the region's north-west corner at 92%, and the router held 732 violations there and in the
 north band after 10 iterations. Run F5 keeps ``dof_input`` in the north band with its pins over the band's west end
 and the M5 pairs 1.48 um from the region edges: west region 55.3% at placement, the corner at 76% after global route,
-no overflow. Its final density waits for its routed layout.
+no overflow, and detailed routing ended with 0 violations after 14 iterations. Its final density waits for the
+final report after its ECO stage.
 
 For DR-10 and DR-11, the flow library's through-bus search now passes hold cells, and global route set 472 of the
 bus's repeaters to ``BUFx2`` in F5 (27 in F3). The quarter-load ratio on a routed netlist with them is not measured

@@ -210,7 +210,7 @@ an M5 pair in it. No overflow and timing within the flow's margins, so detailed 
 Detailed routing began at 14:10. Its first iteration took about 35 minutes and each later one 2 to 10 minutes. The
 violations after each iteration, against F3's and F4's::
 
-    F5  17675 3388 2759 612 313 207 119 82 75 60 31
+    F5  17675 3388 2759 612 313 207 119 82 75 60 31 35 21 0
     F3  13907 3278 2972 520 249 243 178 163 162 147 95
     F4  19900 4754 4348 1432 1112 1017 980 953 850 836
 
@@ -221,3 +221,22 @@ the west region's north-west corner holds any. That window is where ``u_regs`` m
 route x = 88 to 98 um held cells over 80% of its area, and x = 85 to 100 um held 374 hold cells, 192 on paths within
 ``u_regs`` and 165 on paths from ``u_regs`` into ``u_params`` (a scratch script followed each hold cell back through
 buffers and hold cells to the cell that drives the chain, and forward to the first other cell).
+
+Detailed routing ended with 0 violations after its fourteenth iteration, and the stage wrote its database at
+15:58:41. Its report, on the flow's own extraction with ``scan_en`` free::
+
+    detailed route
+      cells          116850 (15168.6 um2, SLVT 7.0%)
+      utilization    91.0% (cells, taps and macros over the core)
+      setup ss       worst slack -21.1 ps, TNS -954.5 ps
+      setup ff       worst slack 269.4 ps, TNS 0.0 ps
+      hold ss        worst slack -0.9 ps, TNS -0.9 ps
+      hold ff        worst slack -5.6 ps, TNS -80.7 ps
+      clock pin slew 49.2 ps at most, at ss (u_through.through_out_data[57]$_DFF_P_/CLK)
+      router violations 0
+
+The cell count and area include the fill and decap cells. The worst setup paths all start at ``scan_en``
+(-21.1 ps to ``u_row_lane_0.channels[2].u_forward.y[0]``), which both sign-off modes hold constant. Probe X1 of the
+third pass showed the same for F2 (-23.5 ps). The ECO stage reads setup and hold with ``scan_en`` low and high, as
+sign-off does. The ECO stage began at 16:03, and F5 was in it when this pass landed. Its stages through detailed
+routing are stamped in its clone, so the next ``make signoff`` there starts at the ECO stage.

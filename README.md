@@ -16,8 +16,8 @@ The placed design of run P4, with cells coloured by unit, is `runs/placed.png`.
 ## Targets
 
 The sign-off figures are still those of run F2, the last `make signoff` that finished. Runs F3 and F4, which carry
-the closure changes, stalled in detailed routing, and run F5 was in detailed routing when this pass landed, so their
-figures stop at global route (run records "Third full pass (run F3)" and "Fourth and fifth full passes (runs F4 and
+the closure changes, stalled in detailed routing. Run F5 routed with 0 violations and was in its ECO stage when
+this pass landed, so their figures stop before sign-off (run records "Third full pass (run F3)" and "Fourth and fifth full passes (runs F4 and
 F5)").
 
 | target | specification | measured | run |
@@ -37,7 +37,7 @@ F5)").
 | clock-pin slew | 60 ps at TT | 36.5 ps | F2 |
 | port-register skew | sign-off's bar for ASAP7 | 53.4 ps, passed | F2 |
 | static IR drop | 3% per rail | 1.30% (9.1 mV) | F2 |
-| routing and DRC | no violation | 0 router violations and DRC 0 in the windows the tool checked (F2) | F2 |
+| routing and DRC | no violation | 0 router violations and DRC 0 in the windows the tool checked (F2); 0 router violations after 14 iterations (F5) | F2, F5 |
 | sign-off | SIGNOFF PASS | not reached: `SIGNOFF OPEN` on F2's layout (F2b), with slack and electrical open | F2b |
 
 Runs S1, W1, P1 to P5, C2 to C4, G2 to G5, F1, F2, F2b, E1, S-E1, T1, T3, T4, E2, S-E2, F3, T5, T6, T7, F4 and F5
@@ -83,8 +83,9 @@ Open (each stands in `signoff/pending` with its figure, or is named here):
 
 * no run with the closure changes has reached sign-off. F3 stalled in detailed routing at 9 violations at the north
   band's west edge, and F4 at 732 after 10 iterations in the west region's north-west corner (both records give the
-  cause). Run F5 was in detailed routing when this pass landed. Sign-off's reading of the closure changes, the
-  quarter-load ratio with the smaller repeaters and the west region's final density wait for a finished run
+  cause). Run F5 finished detailed routing with 0 violations (14 iterations) and was in its ECO stage when this
+  pass landed. Sign-off's reading of the closure changes, the quarter-load ratio with the smaller repeaters and the
+  west region's final density wait for a finished run
 * the quarter-load power ratio on the routed netlist, 41.21% in F2 against 40%
 * the west region's density on the final layout, 63.49% in F2
 * release 1.0 (issue 11): the release run, the measured power ratios from it and the hand-off views built from it
