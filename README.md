@@ -17,8 +17,8 @@ The placed design of run P4, with cells coloured by unit, is `runs/placed.png`.
 
 The sign-off figures are still those of run F2, the last `make signoff` that finished. Runs F3 and F4, which carry
 the closure changes, stalled in detailed routing. Run F5 routed with 0 violations and was in its ECO stage when
-this pass landed, so their figures stop before sign-off (run records "Third full pass (run F3)" and "Fourth and fifth full passes (runs F4 and
-F5)").
+this pass landed, so their figures stop before sign-off (run records "Third full pass (run F3)" and "Fourth and
+fifth full passes (runs F4 and F5)").
 
 | target | specification | measured | run |
 |---|---|---|---|
