@@ -238,5 +238,12 @@ Detailed routing ended with 0 violations after its fourteenth iteration, and the
 The cell count and area include the fill and decap cells. The worst setup paths all start at ``scan_en``
 (-21.1 ps to ``u_row_lane_0.channels[2].u_forward.y[0]``), which both sign-off modes hold constant. Probe X1 of the
 third pass showed the same for F2 (-23.5 ps). The ECO stage reads setup and hold with ``scan_en`` low and high, as
-sign-off does. The ECO stage began at 16:03, and F5 was in it when this pass landed. Its stages through detailed
+sign-off does. The ECO stage began at 16:03. Its first round read these views before its changes::
+
+    eco: round 1, before, worst slack ss setup 6.0 ps, ss hold -0.9 ps, ff setup 383.6 ps, ff hold -3.0 ps, 14 slew violations
+    eco: round 1, 0 through-bus repeaters set to BUFx2_ASAP7_75t_R
+    eco: round 1, 90 new or changed cells, wires cleared on 88 of 175 nets
+
+Global route had already set every through-bus repeater to ``BUFx2``. F5 was in the first round's detailed routing
+when this pass landed. Its stages through detailed
 routing are stamped in its clone, so the next ``make signoff`` there starts at the ECO stage.

@@ -114,7 +114,8 @@ detailed placement, and the checks of the placed design run side by side at the 
 verdict and time, and `build/ci` keeps its log. On a clean clone of commit 0ccae3c, with a layout run sharing the
 machine, CI took 24 minutes against 35 before; global placement alone took 12. On commits 43fc5ac and a8965ee, beside run F3's
 detailed routing, it took 21.5 and 20.9 minutes (14 passed, 0 failed), and on 9b95f18, beside run F4's tree and global
-route, 21.8 minutes (14 passed, 0 failed, global placement at 6 threads).
+route, 21.8 minutes (14 passed, 0 failed, global placement at 6 threads), and on b39b546, beside run F5's detailed
+routing on 5 cores at 4 threads, 24.2 minutes (14 passed, 0 failed).
 
 | command | result |
 |---|---|
