@@ -73,6 +73,50 @@ set eco_hold_margin_ps $hold_margin_ps
 # three rounds, since its estimates read the nets that it buffers lighter than the extraction after routing.
 set eco_slew_margin_pct 15
 
+# The router can stop with DRT-1231 on a pin for which it finds no access point, on a net whose old wires stay
+# (run F6's first round, on a scan flop's SE pin in u_regs). It writes nothing to the database before it stops. The
+# nets on that pin's cell lose their wires too, and the router runs again, at most five times a round; the same
+# pin twice, or any other error, stops the stage.
+proc eco_detailed_route {report round} {
+  set seen {}
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    # The router's error carries only its code, so its output is kept to read the pin's name.
+    set output {}
+    if {![catch {tee -variable output [list detailed_route -output_drc $report -verbose 1]} message]} {
+      return
+    }
+    if {$message ne "DRT-1231" ||
+        ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
+      error $message
+    }
+    set pin_name [string map {\\ {}} $pin_name]
+    if {$pin_name in $seen} {
+      error "eco: round $round, DRT-1231 again on $pin_name after its nets were cleared"
+    }
+    lappend seen $pin_name
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco: round $round, DRT-1231 on $pin_name, whose cell $inst_name is not in the database"
+    }
+    set cleared {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        lappend cleared [$net getName]
+      }
+    }
+    puts "eco: round $round, DRT-1231 on $pin_name, wires cleared on [llength $cleared] nets of its cell:\
+      [join $cleared {, }]; routing again"
+  }
+  error "eco: round $round, the router stopped with DRT-1231 five times"
+}
+
 set eco_rounds 3
 set changed_total 0
 set violations 0
@@ -144,7 +188,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-  detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -verbose 1
+  eco_detailed_route $build/reports/5_2_eco_drc.rpt $round
   if {![design_is_routed -verbose]} {
     error "eco: some nets are not routed"
   }
