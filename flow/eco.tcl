@@ -73,13 +73,43 @@ set eco_hold_margin_ps $hold_margin_ps
 # three rounds, since its estimates read the nets that it buffers lighter than the extraction after routing.
 set eco_slew_margin_pct 15
 
-# The router can stop with DRT-1231 on a pin for which it finds no access point, on a net whose old wires stay
-# (run F6's first round, on a scan flop's SE pin in u_regs). It writes nothing to the database before it stops. The
-# nets on that pin's cell lose their wires too, and the router runs again, at most five times a round; the same
-# pin twice, or any other error, stops the stage.
+# The router can stop with DRT-1231 on a pin for which it finds no access point (run F6's first round, on a scan
+# flop's SE pin in u_regs, whose net the hold repair had split). It writes nothing to the database before it stops.
+# The first time, the nets on that pin's cell lose their wires; the second time, also the nets on every cell within
+# 1 um of it, whose wires may cover the pin; then the router runs again. A third stop on the same pin, more than five
+# stops in a round, or any other error stops the stage.
+proc wired_nets_of {insts} {
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+proc cells_near {inst margin} {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  set near {}
+  foreach other [[ord::get_db_block] getInsts] {
+    set b [$other getBBox]
+    if {[$b xMax] > $x0 && [$b xMin] < $x1 && [$b yMax] > $y0 && [$b yMin] < $y1} {
+      lappend near $other
+    }
+  }
+  return $near
+}
+
 proc eco_detailed_route {report round} {
-  set seen {}
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+  set stops {}
+  for {set attempt 1} {$attempt <= 6} {incr attempt} {
     # The router's error carries only its code, so its output is kept to read the pin's name.
     set output {}
     if {![catch {tee -variable output [list detailed_route -output_drc $report -verbose 1]} message]} {
@@ -89,32 +119,28 @@ proc eco_detailed_route {report round} {
         ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
       error $message
     }
-    set pin_name [string map {\\ {}} $pin_name]
-    if {$pin_name in $seen} {
-      error "eco: round $round, DRT-1231 again on $pin_name after its nets were cleared"
+    if {$attempt == 6} {
+      error "eco: round $round, the router stopped with DRT-1231 six times"
     }
-    lappend seen $pin_name
+    # The database keeps the escaped name that the router prints.
+    dict incr stops $pin_name
     set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
     set inst [[ord::get_db_block] findInst $inst_name]
     if {$inst eq "NULL"} {
       error "eco: round $round, DRT-1231 on $pin_name, whose cell $inst_name is not in the database"
     }
-    set cleared {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        lappend cleared [$net getName]
-      }
+    switch [dict get $stops $pin_name] {
+      1 {set cells [list $inst]}
+      2 {set cells [cells_near $inst [dbu 1.0]]}
+      default {error "eco: round $round, DRT-1231 a third time on $pin_name"}
     }
-    puts "eco: round $round, DRT-1231 on $pin_name, wires cleared on [llength $cleared] nets of its cell:\
-      [join $cleared {, }]; routing again"
+    set nets [wired_nets_of $cells]
+    dict for {name net} $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: round $round, DRT-1231 on $pin_name, wires cleared on [dict size $nets] nets of [llength $cells]\
+      cells: [join [dict keys $nets] {, }]; routing again"
   }
-  error "eco: round $round, the router stopped with DRT-1231 five times"
 }
 
 set eco_rounds 3
