@@ -151,8 +151,8 @@ eco: $(BUILD)/5_2_eco.odb
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
-# ECO: setup and hold repaired on the extracted wires, the changed cells legalized with the rest locked, and their
-# nets routed again
+# ECO: setup and hold repaired on the extracted wires, the changed cells legalized with the rest locked, and the
+# design routed again from the global route's guides
 ECO_INPUTS := $(BUILD)/5_route.odb flow/eco.tcl flow/incremental.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
 $(BUILD)/stamps/eco: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS),'NUM_THREADS=$(NUM_THREADS)')

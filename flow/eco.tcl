@@ -1,7 +1,8 @@
 # ECO on the routed database: the setup, hold and slew misses that detailed routing leaves, read on the extracted
 # wires, are repaired with buffers and resized cells. The new and changed cells are legalized with every other cell
-# locked, their nets lose their wires and are routed again, and the rest of the wiring stays as it is. Rounds go on
-# until the extracted wires show no miss, at most three. The first round also sets the through-bus repeaters to the
+# locked, and the router routes every signal net again from the global route's guides, which incremental global
+# routing renews only for the nets on those cells. Rounds go on until the extracted wires show no miss, at most
+# three. The first round also sets the through-bus repeaters to the
 # smallest buffer, for the quarter-load power.
 # Run E1 tried one round without slew repair on run F2's routed database: 136 hold buffers, 306 cells legalized with
 # 53,828 locked, detailed routing back to 0 violations in 35 minutes. Sign-off then passed hold at every mode and
@@ -72,76 +73,6 @@ set eco_hold_margin_ps $hold_margin_ps
 # In trial E2 on run F2's routed database, slew repair at a 5% margin took the 43 pins over the limit to 7, 5 and 0 in
 # three rounds, since its estimates read the nets that it buffers lighter than the extraction after routing.
 set eco_slew_margin_pct 15
-
-# The router can stop with DRT-1231 on a pin for which it finds no access point (run F6's first round, on a scan
-# flop's SE pin in u_regs, whose net the hold repair had split). It writes nothing to the database before it stops.
-# The first time, the nets on that pin's cell lose their wires; the second time, also the nets on every cell within
-# 1 um of it, whose wires may cover the pin; then the router runs again. A third stop on the same pin, more than five
-# stops in a round, or any other error stops the stage.
-proc wired_nets_of {insts} {
-  set nets {}
-  foreach inst $insts {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  return $nets
-}
-
-proc cells_near {inst margin} {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $margin}]
-  set y0 [expr {[$box yMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y1 [expr {[$box yMax] + $margin}]
-  set near {}
-  foreach other [[ord::get_db_block] getInsts] {
-    set b [$other getBBox]
-    if {[$b xMax] > $x0 && [$b xMin] < $x1 && [$b yMax] > $y0 && [$b yMin] < $y1} {
-      lappend near $other
-    }
-  }
-  return $near
-}
-
-proc eco_detailed_route {report round} {
-  set stops {}
-  for {set attempt 1} {$attempt <= 6} {incr attempt} {
-    # The router's error carries only its code, so its output is kept to read the pin's name.
-    set output {}
-    if {![catch {tee -variable output [list detailed_route -output_drc $report -verbose 1]} message]} {
-      return
-    }
-    if {$message ne "DRT-1231" ||
-        ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
-      error $message
-    }
-    if {$attempt == 6} {
-      error "eco: round $round, the router stopped with DRT-1231 six times"
-    }
-    # The database keeps the escaped name that the router prints.
-    dict incr stops $pin_name
-    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-    set inst [[ord::get_db_block] findInst $inst_name]
-    if {$inst eq "NULL"} {
-      error "eco: round $round, DRT-1231 on $pin_name, whose cell $inst_name is not in the database"
-    }
-    switch [dict get $stops $pin_name] {
-      1 {set cells [list $inst]}
-      2 {set cells [cells_near $inst [dbu 1.0]]}
-      default {error "eco: round $round, DRT-1231 a third time on $pin_name"}
-    }
-    set nets [wired_nets_of $cells]
-    dict for {name net} $nets {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: round $round, DRT-1231 on $pin_name, wires cleared on [dict size $nets] nets of [llength $cells]\
-      cells: [join [dict keys $nets] {, }]; routing again"
-  }
-}
 
 set eco_rounds 3
 set changed_total 0
@@ -214,7 +145,24 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-  eco_detailed_route $build/reports/5_2_eco_drc.rpt $round
+  # Then every other signal net loses its wires as well, and the router starts from the guides, as in detailed
+  # routing. In run F6's first round, routing only the cleared nets stopped with DRT-1231 (no access point) on a
+  # scan flop's SE pin in u_regs, on a net that the round had not touched and among cells that it had not moved.
+  # Routed again in the same session after that cell's nets were cleared, the router held 156 violations through 64
+  # iterations, all of them beside nets of the round's new cells.
+  set rest 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rest
+    }
+  }
+  puts "eco: round $round, wires cleared on $rest more nets, routed again from the guides"
+  detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
   if {![design_is_routed -verbose]} {
     error "eco: some nets are not routed"
   }
