@@ -174,6 +174,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   close $channel
   puts "eco: round $round, $violations router violations"
 
+  # The database goes out before extraction, which drops the router's patches. Run F6's sign-off read 13,595 M2
+  # minimum-area faults on a database that this stage had written after it. A later round that finds no miss
+  # leaves this database as it is.
+  write_db $build/5_2_eco.odb
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/5_2_eco.spef
   foreach corner $corners {
@@ -188,9 +192,8 @@ if {$round == 1} {
   set channel [open $build/reports/5_2_eco_drc.rpt w]
   close $channel
   file copy -force $build/5_route.spef $build/5_2_eco.spef
+  write_db $build/5_2_eco.odb
 }
-
-write_db $build/5_2_eco.odb
 report_summary $build/reports/5_2_eco.txt "eco"
 report_clock_figures $build/reports/5_2_eco.txt
 report_hold_cells $build/reports/5_2_eco.txt
