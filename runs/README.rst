@@ -268,6 +268,66 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 6,661 um2
      - ``third_pass.rst``
+   * - T5, T6, T7
+     - scratch sessions on c3a97fb's flow with one change each
+     - placement (T5, T6); F4's placement with port buffers moved onto their pins (T7)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``fourth_pass.rst``
+   * - F4
+     - a clean clone of 9b95f18
+     - ``make signoff RECORD=1``; stopped in detailed routing at 836 violations after 10 iterations
+     - +0.4 ps at global route
+     - 0
+     - -11.8 ps at global route (flow, FF)
+     - 0
+     - 836 router violations after 10 iterations
+     - 
+     - ``fourth_pass.rst``
+   * - F5
+     - a clean clone of 621499f
+     - ``make signoff RECORD=1``; detailed routing to 0 violations, ended by the session's stop in the ECO stage
+     - +5.8 ps at global route
+     - 0
+     - +2.0 ps at global route (flow, FF)
+     - 0
+     - 0 router violations after 14 iterations
+     - 7,165 um2 at global route
+     - ``fourth_pass.rst``
+   * - F6
+     - a clean clone of 8935b7e (F5's stage inputs), pulled to ea13a76 and a690c34 for the ECO stage
+     - ``make signoff RECORD=1``: ECO with a retry after DRT-1231, sign-off ``SIGNOFF FAIL`` (routing, drc, lvs)
+     - +14.3 ps (sign-off, SS)
+     - 0
+     - +3.7 ps (sign-off; slack passed every item)
+     - 0
+     - 156 router violations left by the ECO stage; sign-off's routing check failed
+     - 7,172 um2
+     - ``sixth_pass.rst``
+   * - F6b
+     - a clean clone of e8f85c4 with F6's stages through detailed routing copied in, pending list of e3bab5f
+     - ``make signoff RECORD=1`` from the ECO stage (full routing in each round): see the record
+     - see the record
+     - 0
+     - see the record
+     - 0
+     - 0 router violations after the ECO stage
+     - see the record
+     - ``sixth_pass.rst``
+   * - F7
+     - a clean clone of e8f85c4 with an empty build folder
+     - ``make signoff RECORD=1``; stopped in detailed routing's first iteration at 19:43 UTC
+     - +5.8 ps at global route
+     - 0
+     - +2.0 ps at global route (flow, FF)
+     - 0
+     - 
+     - 7,165 um2 at global route
+     - ``sixth_pass.rst``
    * - W1
      - 259049b
      - power ratios on P3's synthesized netlist

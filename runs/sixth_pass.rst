@@ -1,0 +1,179 @@
+Sixth full pass and the release run (runs F6, F6b and F7)
+=========================================================
+
+Run F6 is ``make signoff RECORD=1`` in a clean clone with an empty build folder. It started at 16:41:32 UTC on
+2026-12-26 from commit 8935b7e, at 12 threads. Its stage inputs are those of run F5 (commit 621499f): only records
+and docs changed between them. The build folder of the earlier sessions was gone, so F5 could not be resumed at its
+ECO stage. This session's machine ran each stage about twice as fast as the one that ran F5.
+
+Run F6 through detailed routing
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - database written
+     - figures from the stage's report
+   * - synthesis
+     - 16:42:08
+     - 46,661 cells
+   * - global placement
+     - 16:50:49
+     - west region 52.5%, north band 31.7%
+   * - placement
+     - 16:52:31
+     - 48,674 cells, 6,650.1 um2; setup +5.4 ps at SS; west region 55.3%, north band 35.0%, east region 55.3%
+   * - clock tree
+     - 16:57:51
+     - 52,032 cells, 7,214.7 um2; setup +14.8 ps SS; hold +11.4 ps SS, +2.9 ps FF; hold cells 28 scan link,
+       297 port, 0 between the clocks, 1,471 functional
+   * - global route
+     - 17:06:38
+     - 52,386 cells, 7,165.2 um2; setup +5.8 ps SS; hold +2.1 ps SS, +2.0 ps FF; no overflow (13.61% of the
+       resources); hold cells 52, 413, 0, 1,555
+   * - detailed route
+     - 17:43:48
+     - 0 router violations after 23 iterations; on the flow's extraction with ``scan_en`` free, setup -22.5 ps SS
+       (``scan_en`` paths), hold -1.0 ps SS, -6.6 ps FF
+
+Every figure through global route equals F5's. Detailed routing took another course at the same thread count,
+on this machine::
+
+    F6  17762 3491 3094 672 253 184 161 132 110 110 49 33 18 14 14 13 13 13 9 9 8 8 0
+    F5  17675 3388 2759 612 313 207 119 82 75 60 31 35 21 0
+
+So the pinned thread count repeats a run through global route; detailed routing did not repeat across machines.
+
+ECO stage: three attempts
+-------------------------
+
+The ECO's first round read, before its changes::
+
+    eco: round 1, before, worst slack ss setup 9.5 ps, ss hold -1.0 ps, ff setup 382.9 ps, ff hold -2.1 ps, 15 slew violations
+
+It inserted 35 buffers on 33 nets for slew, resized one cell for setup and inserted 24 hold buffers (the hold
+repair's worst endpoints were ``SE`` pins in ``u_regs``, on ``scan_en`` paths, since the flow leaves ``scan_en``
+free for hold), then legalized the 81 new and changed cells with 52,384 locked (largest move 11.5 um) and cleared
+the wires of 75 of their 154 nets.
+
+1. Commit 8935b7e. The router, routing only the cleared nets, stopped in its first iteration::
+
+       [ERROR DRT-1231] Pin u_regs.g_table\[10\].g_entry\[3\].entry\[1\]$_DFF_P_/SE does not have access point
+
+   The stage failed, and with it the GDS, so ``make signoff`` reported every step failed. A scratch script read
+   that cell's neighbourhood (x = 84 to 90.5 um, y = 103 to 104.5 um: its row and the rows beside it) in the routed
+   database and in the database that the third attempt wrote: no cell there, filler cells included, had moved or
+   changed. Its ``SE`` net (``net7926``) still had its wires when the third attempt cleared them, so the round had
+   not touched it.
+2. Commit ea13a76 catches the error, clears the wires on that cell's nets and routes again. It looked the cell up
+   by the unescaped name and stopped there.
+3. Commit a690c34 looks it up by the name that the router prints. The router then ran 64 iterations, each with
+   the same 156 violations (87 shorts, 51 end-of-line keep-out, 9 metal spacing and others; 65 of them name a
+   net that the round created), and the stage went on. The second round found no miss on the extracted wires (setup
+   +14.3 ps SS, hold +21.6 ps SS and +4.7 ps FF, 0 slew violations) and ended the stage.
+
+Sign-off of the third attempt's layout
+--------------------------------------
+
+``make signoff`` then built the final stage and the GDS and ran sign-off from 18:43 to about 19:00 (17 minutes).
+Its last line::
+
+    SIGNOFF FAIL twinspot_dof (not signed off): 22 passed; failed: routing, drc, lvs, slack, electrical; not
+    applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``slack`` (36 of 37 items) and ``electrical`` (13 of 14) failed only on their pending rows::
+
+    fail pending/*: nothing fails under the pending row twinspot_dof:slack: remove the row
+    fail pending/*: nothing fails under the pending row twinspot_dof:electrical: remove the row
+
+So hold and setup passed at every mode and corner, and slew, capacitance and port buffers passed. ``routing``,
+``drc`` and ``lvs`` failed on the layout::
+
+    fail rules/Min_Area/M2: 13595 in build/signoff/twinspot_dof/routing/violations.txt: ...
+    fail rules/Corner_Spacing/M3: 3906 in build/signoff/twinspot_dof/routing/violations.txt: ...
+    note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+    fail gds/wires: 4 wires, vias or pins of the database are missing from the GDS: on M2 at 200.634 58.437 um, ...
+    fail rule/V1.M2.EN.2: 14919 of 'enclosure of V1 by M2 on one side : 5nm' at (55.70, 72.98) ...
+
+Two causes: the ECO stage wrote its database after extraction, which drops the router's patches (the detailed
+routing stage already writes its database before extraction), and the 156 violations that the router left. The
+project's four checks on that layout all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - F6
+     - F2
+     - limit
+   * - quarter load, share of full load (TT, standard cells)
+     - 39.56% (4.64 of 11.73 mW)
+     - 41.21%
+     - at most 40%
+   * - idle, share of full load
+     - 6.36% (0.746 mW)
+     - 6.67%
+     - at most 15%
+   * - west region density, final layout
+     - 57.44% (2,941.5 of 5,121.2 um2)
+     - 63.49%
+     - at most 60%
+   * - utilization, SLVT share, gated flops
+     - 57.68%, 7.26%, 99.45%
+     - 58.77%, 7.04%, 99.45%
+     - 
+   * - scan shift and four-state reset on the final netlist
+     - passed
+     - passed
+     - 
+
+Since F6's layout carries routing faults, these are not sign-off figures; the release run below repeats them.
+
+Fixes for the ECO stage (commits a4f0882 and e8f85c4)
+-----------------------------------------------------
+
+* After each round's changes, every signal net loses its wires and the router starts from the guides, as the
+  detailed routing stage does. Incremental global routing renews the guides only for the nets on the changed
+  cells. The retry of the second and third attempts is taken out.
+* The database goes out after each round's detailed routing, before extraction. A later round that finds no miss
+  leaves it as it is.
+
+Run F6b: the ECO stage again, and sign-off
+------------------------------------------
+
+Run F6b is a clean clone of commit e8f85c4 whose build folder took a copy of F6's stages through detailed routing.
+Their inputs are unchanged from F6, and their content stamps matched, so ``make`` started at the ECO stage (19:01
+UTC, 12 threads). The pending rows were taken out (commit e3bab5f) before its sign-off step. The ECO's lines::
+
+    eco: round 1, before, worst slack ss setup 9.5 ps, ss hold -1.0 ps, ff setup 382.9 ps, ff hold -2.1 ps, 15 slew violations
+    eco: round 1, 81 new or changed cells, wires cleared on 75 of 154 nets
+    eco: round 1, wires cleared on 53004 more nets, routed again from the guides
+    eco: round 1, 0 router violations
+    eco: round 2, before, worst slack ss setup 16.1 ps, ss hold 22.6 ps, ff setup 383.7 ps, ff hold 4.8 ps, 1 slew violations
+    eco: round 2, 9 new or changed cells, wires cleared on 10 of 18 nets
+    eco: round 2, wires cleared on 53125 more nets, routed again from the guides
+    eco: round 2, 0 router violations
+    eco: round 3, before, worst slack ss setup 14.8 ps, ss hold 20.1 ps, ff setup 382.2 ps, ff hold 3.4 ps, 0 slew violations
+
+Round 1 made the same 81 changes as in F6. Each full routing took 12 iterations::
+
+    round 1  17192 3424 2659 585 249 127 66 53 53 3 3 0
+    round 2  17315 3341 2697 505 230 119 58 58 2 2 2 0
+
+The router reported 33:44 elapsed for round 1, whose routing shared the machine with run F7's first stages, and
+27:46 for round 2, with a peak of 23.4 GB. The routed wire length after round 2 is 344,644 um. The one slew pin after round 1 came from the new routes: round 2's slew repair
+found 6 nets within its 15% margin and buffered 5, and its hold repair added 3 hold buffers. The stage ended at
+20:19 with 90 new or changed cells in all, 0 router violations, and hold cells 66 scan link, 424 port, 0 between
+the clocks and 1,577 functional.
+
+Run F7: the release run, stopped
+--------------------------------
+
+Run F7 is ``make signoff RECORD=1`` in a clean clone of commit e8f85c4 with an empty build folder, started at
+19:02:00 UTC at 12 threads, beside F6b's ECO stage. Its placement, tree and global route reports equal F6's line
+for line (global route at 19:30:10). At 19:40 the two routers held 21.6 and 19.7 GB with 6 GB of the machine's
+47 GB left, so F7's router was paused for two minutes, and at 19:43 F7 was stopped in its first routing iteration.
+With the ECO stage routing the whole design in each round (F6b: two rounds of about half an hour), F7 could not
+reach sign-off before this session had to land. The release run of issue 11 therefore stays open; F6b is not a
+run from an empty build folder.
