@@ -177,3 +177,132 @@ for line (global route at 19:30:10). At 19:40 the two routers held 21.6 and 19.7
 With the ECO stage routing the whole design in each round (F6b: two rounds of about half an hour), F7 could not
 reach sign-off before this session had to land. The release run of issue 11 therefore stays open; F6b is not a
 run from an empty build folder.
+
+``make signoff`` went on with the final stage, the GDS and sign-off, which took 14.5 minutes at ``-j 4`` (the
+``mutants`` check last, at 872 s). Its last line, and the project's checks::
+
+    SIGNOFF PASS twinspot_dof: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    signoff: scan-shift-final passed
+    signoff: reset-xcheck-final passed
+    signoff: report-final passed
+    signoff: power-ratios-final passed
+    6 passed, 0 open, 0 failed
+
+``lock`` is not applicable because the clone stands outside the project's home folder, so it had nothing to compare
+the locked limits with; CI runs ``lock`` in the working checkout. ``--record`` wrote ``runs/signoff.csv``, which is
+committed as the tool wrote it. Sign-off's own lines for the classes of issue 10::
+
+    hold/func/FF | 0.003418 ns (at least 0), u_transpose.bank_address[1][6]$_DFF_P_/QN to u_transpose.bank_address[3][1]$_DFF_P_/SI
+    hold/func/SS | 0.020124 ns (at least 0), u_row_lane_0.p_state[2]$_DFF_P_/QN to u_row_lane_0.channels[0].u_backward.x[2]$_DFF_P_/D
+    setup/func/SS | 0.014824 ns (at least 0), u_params.gain[1]$_SDFF_PN0_/QN to u_coef.c2_product[0][31]$_DFF_P_/D
+    slew/func/SS | 0 pins over; worst u_params.cell_102/A 0.2881 ns (at most 0.32)
+    port_buffers | 0 ports meet logic with no buffer or pad between
+    rules | 0 violations
+    drop/VDD | 1.3033 % (at most 3), 9.12 mV at lane_1.u_row_lane_1.u_reversal_sram.u_macro (51.916, 48.24)
+
+After sign-off, ``make layout-image``, ``make handoff`` (every read-back passed) and ``make power-groups-final`` ran
+in the same clone. ``runs/routed.png`` and ``runs/power_groups_f6b.txt`` come from them.
+
+Before and after, by class
+--------------------------
+
+F2 is the last run before the closure changes (run record "Second full pass (run F2)"); F6b is the run above. The
+timing figures are sign-off's, in ``func``; ``shift`` gives the same hold figures in both runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class and figure
+     - F2
+     - F6b
+   * - setup WNS at SS, TT, FF
+     - +15.3, +377.0, +412.8 ps
+     - +14.8, +296.8, +383.7 ps
+   * - setup TNS
+     - 0
+     - 0
+   * - hold WNS at SS, TT, FF
+     - -5.6, -7.1, -11.9 ps
+     - +20.1, +12.0, +3.4 ps
+   * - hold misses (TNS) at FF
+     - 19 endpoints (-66.8 ps)
+     - none
+   * - hold cells after the tree: scan link, port, between the clocks, functional
+     - 1,338, 1,219, 0, 1,604
+     - 28, 297, 0, 1,471
+   * - hold cells on the final layout, same classes
+     - 4,445 in all (F2's power report)
+     - 66, 424, 0, 1,577 (2,067)
+   * - slew: pins over 320 ps at SS, worst
+     - 43, 397.1 ps
+     - 0, 288.1 ps
+   * - ports meeting logic without a buffer
+     - 47
+     - 0
+   * - global route overflow
+     - 0
+     - 0
+   * - router violations, sign-off routing rules, DRC markers judged
+     - 0, 0, 0
+     - 0, 0, 0
+   * - placed cells, cell area, utilization
+     - 53,828, 7,434.5 um2, 58.77%
+     - 52,473, 7,172.8 um2, 57.68%
+   * - west region density, first placement and final layout
+     - 58.0%, 63.49%
+     - 55.3%, 57.44%
+   * - ``core_clk`` spread of register arrivals (sign-off's clock skew), port-register skew
+     - 86.8 ps, 53.4 ps
+     - 74.8 ps, 35.6 ps
+   * - standard-cell power at TT, full / quarter / idle
+     - 12.06 / 4.97 / 0.805 mW
+     - 11.74 / 4.65 / 0.746 mW
+   * - quarter-load and idle ratios
+     - 41.21%, 6.67%
+     - 39.61%, 6.36%
+
+Power groups at TT, total mW in the full, quarter and idle windows (``runs/power_groups_f2.txt`` and
+``runs/power_groups_f6b.txt``, both from ``make power-groups-final``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - F2
+     - F6b
+   * - through-bus flops
+     - 0.509 / 0.509 / 0.003
+     - 0.502 / 0.502 / 0.004
+   * - through-bus clock gates and their tree
+     - 0.189 / 0.189 / 0.001
+     - 0.172 / 0.172 / 0.001
+   * - inter-stage nets and repeaters
+     - 0.930 / 0.930 / 0.000
+     - 0.176 / 0.176 / 0.000
+   * - ``core_clk`` tree above the gates
+     - 0.528 / 0.528 / 0.528
+     - 0.460 / 0.460 / 0.460
+   * - region and leaf gates and the tree below
+     - 2.354 / 0.604 / 0.014
+     - 2.333 / 0.599 / 0.014
+   * - SRAM clock branches
+     - 0.142 / 0.036 / 0.000
+     - 0.137 / 0.035 / 0.000
+   * - hold cells
+     - 0.273 / 0.170 / 0.000
+     - 0.080 / 0.036 / 0.000
+   * - flow buffers outside the units
+     - 0.162 / 0.047 / 0.004
+     - 0.916 / 0.742 / 0.009
+   * - leakage of the standard cells
+     - 0.065 / 0.071 / 0.086
+     - 0.067 / 0.073 / 0.089
+
+The through-bus's cost moved between groups rather than fell. In F2 the stage-1 flops stood in the west region
+(x = 4.4 to 18.4 um) and the 288 inter-stage nets ran about 217 um each to the stage-2 flops in the east region.
+In F6b stage 1 stands in the north band (x = 141.6 to 168.8 um): the inter-stage nets have a median of 55 um and
+10.2 fF a bit (F2 37.3 fF), and the long run from the ``through_in_data`` pins on the west edge to stage 1 is now
+on the input side, driven by the port buffers and repair's buffers, which the report counts as flow buffers
+outside the units. Together the two groups cost 0.918 mW in the quarter window against F2's 0.977, and the quarter
+ratio passes mainly on the smaller hold-cell count (0.036 against 0.170 mW) and the ``core_clk`` trunk (0.460
+against 0.528 mW). With 39.61% against the limit of 40%, the margin is 0.05 mW of fixed power.

@@ -6,57 +6,58 @@ plane, and runs a first-order recursive filter forward and backward along every 
 core, restarting at occlusion edges. The block is hardened flat as `twinspot_dof` on ASAP7 at 800 MHz, with about
 48,700 placed cells and eight SRAMs. It also carries the noise reducer's 288-bit through-bus across its outline.
 
-![Routed layout of run F2](runs/routed.png)
+![Routed layout of run F6b](runs/routed.png)
 
-The picture is the GDS of run F2 (commit 0d93b4f), drawn by `make layout-image`: M2 grey, M3 light blue, M4 green,
+The picture is the GDS of run F6b (commits e8f85c4 and e3bab5f), drawn by `make layout-image`: M2 grey, M3 light blue, M4 green,
 M5 light orange, M6 orange, M7 purple, cell outlines black. The eight SRAMs are the open areas crossed only by M5 to
 M7: the four transpose banks in the middle, the row lanes' reversal SRAMs west of them and the column lanes' east.
 The placed design of run P4, with cells coloured by unit, is `runs/placed.png`.
 
 ## Targets
 
-The sign-off figures are still those of run F2, the last `make signoff` that finished. Runs F3 and F4, which carry
-the closure changes, stalled in detailed routing. Run F5 routed with 0 violations and was in its ECO stage when
-this pass landed, so their figures stop before sign-off (run records "Third full pass (run F3)" and "Fourth and
-fifth full passes (runs F4 and F5)").
+The figures are those of run F6b, `make signoff RECORD=1` in a clean clone of commit e8f85c4 (pulled to e3bab5f,
+which only empties the pending list, before its sign-off step) whose build folder held run F6's stages through
+detailed routing (F6: a clean clone of commit 8935b7e with an empty build folder, the same stage inputs). F6b ran the ECO stage, the final stage, the GDS, sign-off and the project's checks, and gave
+`SIGNOFF PASS` with every project check passed (run record "Sixth full pass and the release run"). Sign-off figures
+are at the corner named; the power ratios are standard-cell power at TT on the routed netlist with its SPEF.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| cells | about 50,000, at most 100,000 | 46,661 synthesized; 52,386 after global route (F5); 53,828 after routing in F2 | F5, F2 |
-| sustained cycles per tile | at most 520 | 512 | bench `workload`, F2 |
-| setup at SS in `func` | met | +15.3 ps after routing (sign-off, F2); +5.8 ps at global route (flow, F5) | F2, F5 |
-| hold at SS, TT, FF | met | -5.6, -7.1 and -11.9 ps after routing in F2 (19 endpoints at FF, 16 of them port paths); after the ECO rounds on F2's database, +5.1 ps with every mode and corner passed (sign-off, S-E2) | F2, S-E2 |
-| outline | rectangle 2:1, 52% at RTL freeze; die at most 25,922 um2 | core 218.86 x 109.62 um, die 227.50 x 113.94 um (25,921.6 um2) | P4, F2 |
-| SLVT share | at most 32% | 7.04% (F2); 7.3% at global route (F5) | F2, F5 |
-| flops behind clock gates | at least 90% | 99.45% (5,805 of 5,837) | F2 |
-| west region density | at most 60%, at the first placement and on the final layout | 55.3% at the first placement (F5); 58.4% after global route in trial T3 with F3's floorplan; 63.49% on F2's final layout | F5, T3, F2 |
-| idle power, share of full load | at most 15% | 6.67% on the routed netlist | F2 |
-| quarter load, share of full load | at most 40% | 41.21% on F2's routed netlist (missed); 39.68% with F2's 576 inter-stage repeaters set to `BUFx2` on the same wires, a trial | F2 |
-| slew | 320 ps at SS | 43 pins over in F2; none at any corner after three ECO rounds on F2's database (sign-off, S-E2) | F2, S-E2 |
-| port buffers | every used port | 47 ports without in F2; 456 input and 408 output buffers placed by their pins in F3, F4 and F5 | F2, F5 |
-| clock-pin slew | 60 ps at TT | 36.5 ps | F2 |
-| port-register skew | sign-off's bar for ASAP7 | 53.4 ps, passed | F2 |
-| static IR drop | 3% per rail | 1.30% (9.1 mV) | F2 |
-| routing and DRC | no violation | 0 router violations and DRC 0 in the windows the tool checked (F2); 0 router violations after 14 iterations (F5) | F2, F5 |
-| sign-off | SIGNOFF PASS | not reached: `SIGNOFF OPEN` on F2's layout (F2b), with slack and electrical open | F2b |
+| cells | about 50,000, at most 100,000 | 46,661 synthesized; 52,473 standard cells on the final layout, 116,950 with fill and decap | F6b |
+| sustained cycles per tile | at most 520 | 512 | bench `workload`, F6b |
+| setup at SS in `func` | met | +14.8 ps (`u_params.gain[1]` to `u_coef.c2_product[0][31]`) | F6b |
+| hold at SS, TT, FF | met | +20.1, +12.0 and +3.4 ps, in `func` and `shift` | F6b |
+| outline | rectangle 2:1, 52% at RTL freeze; die at most 25,922 um2 | core 218.86 x 109.62 um, die 227.50 x 113.94 um (25,921.6 um2) | P4, F6b |
+| SLVT share | at most 32% | 7.26% (3,811 of 52,473) | F6b |
+| flops behind clock gates | at least 90% | 99.45% (5,805 of 5,837) | F6b |
+| west region density | at most 60%, at the first placement and on the final layout | 55.3% at the first placement, 57.44% on the final layout (2,941.6 of 5,121.2 um2) | F6b |
+| idle power, share of full load | at most 15% | 6.36% (0.746 of 11.74 mW) | F6b |
+| quarter load, share of full load | at most 40% | 39.61% (4.65 of 11.74 mW) | F6b |
+| slew | 320 ps at SS | 0 pins over at every mode and corner; worst 288.1 ps at SS | F6b |
+| port buffers | every used port | 0 ports meet logic without a buffer | F6b |
+| clock-pin slew | 60 ps at TT | 44.8 ps | F6b |
+| port-register skew | sign-off's bar for ASAP7 | `core_clk` 35.6 ps (bar 62.5), `cfg_clk` 11.9 ps (bar 125) at SS | F6b |
+| static IR drop | 3% per rail | 1.30% on VDD (9.12 mV), 1.22% on VSS | F6b |
+| routing and DRC | no violation | 0 router violations, 0 opens and shorts; DRC 0 judged markers in the 56 windows the tool checked | F6b |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS twinspot_dof: 27 passed` (lock, frozen, antenna, rebuilt, levels, faults and record not applicable) | F6b |
 
-Runs S1, W1, P1 to P5, C2 to C4, G2 to G5, F1, F2, F2b, E1, S-E1, T1, T3, T4, E2, S-E2, F3, T5, T6, T7, F4 and F5
-are recorded in `runs/`. F2 is
-`make signoff RECORD=1` in a clean clone of commit 0d93b4f with an empty build folder, from 00:26 to 03:39 UTC on
-2026-12-26 (run record "Second full pass (run F2)"). F3 is `make signoff RECORD=1` in a clean clone of commit
-b7f50ee, started at 05:56 UTC and fast-forwarded to c94298e before its ECO stage. F4 and F5 are `make signoff
-RECORD=1` in clean clones of commits 9b95f18 (stopped in detailed routing) and 621499f (started at 13:20 UTC). P4 is
-the CI script's run on a clean clone of commit cc98e54.
+Total power in the workload window at TT is 43.2 mW, with the SRAMs' share an estimate from scaled views of the
+kit's typical-only models (SRAM estimates 9.42, 3.14 and 1.03 mW in the full, quarter and idle windows).
 
-SRAM power rests on scaled views of the kit's typical-only SRAM models and is an estimate throughout; the power
-ratios use standard-cell power, as the specification asks.
+Runs S1, W1, P1 to P5, C2 to C4, G2 to G5, F1, F2, F2b, E1, S-E1, T1, T3, T4, E2, S-E2, F3, T5, T6, T7, F4, F5, F6,
+F6b and F7 are recorded in `runs/`. F7, `make signoff RECORD=1` in a clean clone of commit e8f85c4 with an empty
+build folder, was stopped in detailed routing (record). Run F8, the same in a clean clone of commit 489fb40, started
+at 20:39 UTC on 2026-12-26 and was in its first stages when this pass landed; it has no figures here.
 
 ## Status
 
-The block is not signed off. The outline is fixed at 218.862 x 109.62 um (52% utilization of the synthesized cells
-and macros, derived in `doc/plan.rst`). The RTL was frozen at commit 3e48ef8 and changed once after the freeze
-(commit f0bdf1b): `u_regs.done_seen` takes the configuration reset, and the three assertions check only once their
-domain was seen in reset, so that the reset runs start from random states with every assertion on.
+The block passes sign-off on run F6b's layout: `SIGNOFF PASS`, with the scan shift simulation, the four-state reset
+check, the final report and both power ratios passed, and `signoff/pending` empty. F6b resumed from run F6's routed
+stages, so no single `make signoff` from an empty build folder has yet given `SIGNOFF PASS`, and release 1.0 is not
+declared. The outline is fixed at 218.862 x 109.62 um (52% utilization of the synthesized cells and macros, derived
+in `doc/plan.rst`). The RTL was frozen at commit 3e48ef8 and changed once after the freeze (commit f0bdf1b):
+`u_regs.done_seen` takes the configuration reset, and the three assertions check only once their domain was seen in
+reset, so that the reset runs start from random states with every assertion on.
 
 Closed:
 
@@ -66,31 +67,26 @@ Closed:
   which also pass at `LANES = 1`; PENDING after a configuration reset is specified and checked by the bench
 * sign-off's function checks in CI: `signoff run signoff/twinspot_dof.toml --only lock,design,bench,mutants,coverage`
   passes (mutants 27 of 30, control 19 of 20, lines and branches 100% with the saturation of DR-13 excluded)
-* the first whole `make signoff` to reach a verdict on every check (run F2)
-* the closure changes of this pass, each judged in a trial before run F3: scan chains by clock gate (scan-link hold
-  cells after the tree 1,338 in F2, 21 in F3), a buffer by every used port's pin, slew repair 20% under the limit
-  before routing, `dof_input` and the through-bus's first stage in the north band with the pixel pins over the band's
-  west end (west region 55.3% at the first placement in F5), M5 straps clear of the region edges, and an ECO stage in
-  rounds that repairs slew, setup and hold on the extracted wires (on F2's database, sign-off then passed slack and
-  every slew and capacitance item, run S-E2)
-* the power report by group (`make power-groups-final`): on F2's routed netlist the through-bus's inter-stage nets
-  are the largest fixed group (0.93 mW in the full and quarter windows), and their repeaters go to `BUFx2`
+* closure (issue 10): hold, slew, port buffers, the quarter-load ratio and the west region's density, each met on
+  F6b's layout (before-and-after table by class against F2 in the run record). The changes: scan chains by clock
+  gate, a buffer by every used port's pin, slew repair 20% under the limit before routing, `dof_input` and the
+  through-bus's first stage in the north band with the pixel pins over the band's west end, M5 straps clear of the
+  region edges, the through-bus repeaters set to `BUFx2`, and an ECO stage in rounds that repairs slew, setup and
+  hold on the extracted wires and routes the design again from the guides
+* the power report by group on the final layout (`make power-groups-final`, `runs/power_groups_f6b.txt`)
 * hand-off views from `make handoff`, each read back in a fresh session and shown failing on a broken copy, built
-  from F2's final database (integration notes, Hand-off views)
-* CI from 35 to about 21 minutes with every check kept, by running independent steps side by side
+  from F6b's final database (integration notes, Hand-off views)
+* CI under its 20-minute aim with every check kept: 13.4 minutes on commit 8935b7e at 3 threads beside run F6
 
-Open (each stands in `signoff/pending` with its figure, or is named here):
+Open:
 
-* no run with the closure changes has reached sign-off. F3 stalled in detailed routing at 9 violations at the north
-  band's west edge, and F4 at 732 after 10 iterations in the west region's north-west corner (both records give the
-  cause). Run F5 finished detailed routing with 0 violations (14 iterations) and was in its ECO stage when this
-  pass landed. Sign-off's reading of the closure changes, the quarter-load ratio with the smaller repeaters and the
-  west region's final density wait for a finished run
-* the quarter-load power ratio on the routed netlist, 41.21% in F2 against 40%
-* the west region's density on the final layout, 63.49% in F2
-* release 1.0 (issue 11): the release run, the measured power ratios from it and the hand-off views built from it
+* the release run (issue 11): one `make signoff` from an empty build folder of the release commit, then release 1.0
+  and `make handoff` on it. F7 was stopped in detailed routing, since with the ECO stage routing the whole design in
+  each round it could not finish before this pass landed; F8 was running when it landed
 * the four mutants that survive because they change no port in any cycle of the bench (listed in
-  `doc/verification.rst`), and the reset of `done_seen`, which no bench run can tell from its absence
+  `doc/verification.rst`)
+* detailed routing did not repeat between the machine of runs F3 to F5 and this one at the same thread count
+  (F5 and F6: 14 and 23 iterations from the same global route); every stage before it did
 
 ## Tools
 
@@ -115,7 +111,8 @@ verdict and time, and `build/ci` keeps its log. On a clean clone of commit 0ccae
 machine, CI took 24 minutes against 35 before; global placement alone took 12. On commits 43fc5ac and a8965ee, beside run F3's
 detailed routing, it took 21.5 and 20.9 minutes (14 passed, 0 failed), and on 9b95f18, beside run F4's tree and global
 route, 21.8 minutes (14 passed, 0 failed, global placement at 6 threads), and on b39b546, beside run F5's detailed
-routing on 5 cores at 4 threads, 24.2 minutes (14 passed, 0 failed).
+routing on 5 cores at 4 threads, 24.2 minutes (14 passed, 0 failed). On this session's machine, on commit 8935b7e at
+3 threads beside run F6's first stages, it took 13.4 minutes (14 passed, 0 failed; global placement 8.3 minutes).
 
 | command | result |
 |---|---|
