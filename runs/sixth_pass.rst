@@ -306,3 +306,16 @@ on the input side, driven by the port buffers and repair's buffers, which the re
 outside the units. Together the two groups cost 0.918 mW in the quarter window against F2's 0.977, and the quarter
 ratio passes mainly on the smaller hold-cell count (0.036 against 0.170 mW) and the ``core_clk`` trunk (0.460
 against 0.528 mW). With 39.61% against the limit of 40%, the margin is 0.05 mW of fixed power.
+
+Findings left open
+------------------
+
+* Why the router found no access point for an untouched ``SE`` pin when it routed only the ECO's cleared nets was
+  not traced. A scratch session that ran ``detailed_route`` alone on the third attempt's database, with every net
+  routed, read 610,700 violations at 30% of its first iteration and was stopped; that reading was not followed up.
+* Routing the whole design in each ECO round costs about half an hour a round; F6b needed two rounds.
+* The flow's hold repair leaves ``scan_en`` free, so it also buffers the ``scan_en`` paths to ``SE`` pins, which
+  both sign-off modes hold constant. F6's first ECO round had such pins in ``u_regs`` as its worst hold endpoints.
+  The cost in hold cells was not counted.
+* The quarter-load ratio passes by about 0.05 mW of fixed power.
+* Detailed routing did not repeat across machines at the same thread count (F5 and F6 above).

@@ -4,21 +4,22 @@ Twinspot-DOF is the recursive depth-of-field blur engine of the camera SoC's ISP
 pixels with disparity from the disparity stage, gives each pixel a blur coefficient from its distance to the focus
 plane, and runs a first-order recursive filter forward and backward along every row and every column of the 16 x 16
 core, restarting at occlusion edges. The block is hardened flat as `twinspot_dof` on ASAP7 at 800 MHz, with about
-48,700 placed cells and eight SRAMs. It also carries the noise reducer's 288-bit through-bus across its outline.
+52,500 placed cells and eight SRAMs. It also carries the noise reducer's 288-bit through-bus across its outline.
 
 ![Routed layout of run F6b](runs/routed.png)
 
-The picture is the GDS of run F6b (commits e8f85c4 and e3bab5f), drawn by `make layout-image`: M2 grey, M3 light blue, M4 green,
-M5 light orange, M6 orange, M7 purple, cell outlines black. The eight SRAMs are the open areas crossed only by M5 to
-M7: the four transpose banks in the middle, the row lanes' reversal SRAMs west of them and the column lanes' east.
-The placed design of run P4, with cells coloured by unit, is `runs/placed.png`.
+The picture is the GDS of run F6b (commits e8f85c4 and e3bab5f), drawn by `make layout-image`: M2 grey, M3 light
+blue, M4 green, M5 light orange, M6 orange, M7 purple, cell outlines black. The eight SRAMs are the open areas
+crossed only by M5 to M7: the four transpose banks in the middle, the row lanes' reversal SRAMs west of them and the
+column lanes' east. The placed design of run P4, with cells coloured by unit, is `runs/placed.png`.
 
 ## Targets
 
 The figures are those of run F6b, `make signoff RECORD=1` in a clean clone of commit e8f85c4 (pulled to e3bab5f,
 which only empties the pending list, before its sign-off step) whose build folder held run F6's stages through
-detailed routing (F6: a clean clone of commit 8935b7e with an empty build folder, the same stage inputs). F6b ran the ECO stage, the final stage, the GDS, sign-off and the project's checks, and gave
-`SIGNOFF PASS` with every project check passed (run record "Sixth full pass and the release run"). Sign-off figures
+detailed routing (F6: a clean clone of commit 8935b7e with an empty build folder, the same stage inputs). F6b ran
+the ECO stage, the final stage, the GDS, sign-off and the project's checks, and gave `SIGNOFF PASS` with every
+project check passed (run record "Sixth full pass and the release run"). Sign-off figures
 are at the corner named; the power ratios are standard-cell power at TT on the routed netlist with its SPEF.
 
 | target | specification | measured | run |
@@ -87,6 +88,14 @@ Open:
   `doc/verification.rst`)
 * detailed routing did not repeat between the machine of runs F3 to F5 and this one at the same thread count
   (F5 and F6: 14 and 23 iterations from the same global route); every stage before it did
+* the quarter-load ratio passes by about 0.05 mW of fixed power (39.61% against 40%). The through-bus's run from its
+  west-edge pins to its first stage in the north band now costs about what F2's inter-stage nets did (power groups
+  in the F6b record)
+* the ECO stage routes the whole design again in each round (about half an hour a round), because routing only the
+  touched nets stopped with DRT-1231 in run F6 and a second call in the same session did not converge; the cause in
+  the router was not traced
+* the flow's hold repair leaves `scan_en` free, so it also buffers `scan_en` paths to `SE` pins, which both sign-off
+  modes hold constant (F6's first ECO round: its worst hold endpoints were such pins in `u_regs`); not changed
 
 ## Tools
 
