@@ -77,7 +77,8 @@ Closed:
 * the power report by group on the final layout (`make power-groups-final`, `runs/power_groups_f6b.txt`)
 * hand-off views from `make handoff`, each read back in a fresh session and shown failing on a broken copy, built
   from F6b's final database (integration notes, Hand-off views)
-* CI under its 20-minute aim with every check kept: 13.4 minutes on commit 8935b7e at 3 threads beside run F6
+* CI under its 20-minute aim with every check kept: 13.4 and 13.0 minutes on commits 8935b7e and 9398e4d at 3
+  threads, beside runs F6 and F8
 
 Open:
 
@@ -121,7 +122,8 @@ machine, CI took 24 minutes against 35 before; global placement alone took 12. O
 detailed routing, it took 21.5 and 20.9 minutes (14 passed, 0 failed), and on 9b95f18, beside run F4's tree and global
 route, 21.8 minutes (14 passed, 0 failed, global placement at 6 threads), and on b39b546, beside run F5's detailed
 routing on 5 cores at 4 threads, 24.2 minutes (14 passed, 0 failed). On this session's machine, on commit 8935b7e at
-3 threads beside run F6's first stages, it took 13.4 minutes (14 passed, 0 failed; global placement 8.3 minutes).
+3 threads beside run F6's first stages, it took 13.4 minutes (14 passed, 0 failed; global placement 8.3 minutes),
+and on 9398e4d, beside run F8's placement and tree, 13.0 minutes (14 passed, 0 failed).
 
 | command | result |
 |---|---|
