@@ -328,6 +328,16 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 7,165 um2 at global route
      - ``sixth_pass.rst``
+   * - F8
+     - a clean clone of 489fb40 with an empty build folder
+     - ``make signoff RECORD=1``; in detailed routing when the pass landed
+     - +5.8 ps at global route
+     - 0
+     - +2.0 ps at global route (flow, FF)
+     - 0
+     - 
+     - 7,165 um2 at global route
+     - ``sixth_pass.rst``
    * - W1
      - 259049b
      - power ratios on P3's synthesized netlist

@@ -1,5 +1,5 @@
-Sixth full pass and the release run (runs F6, F6b and F7)
-=========================================================
+Sixth full pass and the release run (runs F6, F6b, F7 and F8)
+==============================================================
 
 Run F6 is ``make signoff RECORD=1`` in a clean clone with an empty build folder. It started at 16:41:32 UTC on
 2026-12-26 from commit 8935b7e, at 12 threads. Its stage inputs are those of run F5 (commit 621499f): only records
@@ -43,7 +43,11 @@ on this machine::
     F6  17762 3491 3094 672 253 184 161 132 110 110 49 33 18 14 14 13 13 13 9 9 8 8 0
     F5  17675 3388 2759 612 313 207 119 82 75 60 31 35 21 0
 
-So the pinned thread count repeats a run through global route; detailed routing did not repeat across machines.
+The cause is not the machine alone. Run F8 below, on this machine with the same stage inputs, read
+``17675 3388`` in its first two iterations, F5's figures and not F6's. The databases of F6, F7 and F8 are equal
+byte for byte through global placement; from placement (F8) or the tree (F7) on they differ in their bytes, while
+every stage report through global route is equal line for line. So the pinned thread count repeats the stage
+reports through global route, but not the databases, and detailed routing follows those differences.
 
 ECO stage: three attempts
 -------------------------
@@ -318,4 +322,13 @@ Findings left open
   both sign-off modes hold constant. F6's first ECO round had such pins in ``u_regs`` as its worst hold endpoints.
   The cost in hold cells was not counted.
 * The quarter-load ratio passes by about 0.05 mW of fixed power.
-* Detailed routing did not repeat across machines at the same thread count (F5 and F6 above).
+* A run does not repeat exactly at the pinned thread count (F5, F6 and F8 above). The first database that differs
+  is known (placement in F8, the tree in F7); why it differs was not traced.
+
+Run F8: the release run again
+-----------------------------
+
+Run F8 is ``make signoff RECORD=1`` in a clean clone of commit 489fb40 with an empty build folder, started at
+20:39:34 UTC at 12 threads. Only records had changed since e8f85c4. Its stage reports through global route (21:05)
+equal F6's line for line. Its detailed routing read ``17675 3388`` after two iterations, as F5 did, where F6 read
+``17762 3491``. F8 was still in detailed routing when this pass landed, and ends with the session.

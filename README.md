@@ -46,9 +46,9 @@ Total power in the workload window at TT is 43.2 mW, with the SRAMs' share an es
 kit's typical-only models (SRAM estimates 9.42, 3.14 and 1.03 mW in the full, quarter and idle windows).
 
 Runs S1, W1, P1 to P5, C2 to C4, G2 to G5, F1, F2, F2b, E1, S-E1, T1, T3, T4, E2, S-E2, F3, T5, T6, T7, F4, F5, F6,
-F6b and F7 are recorded in `runs/`. F7, `make signoff RECORD=1` in a clean clone of commit e8f85c4 with an empty
-build folder, was stopped in detailed routing (record). Run F8, the same in a clean clone of commit 489fb40, started
-at 20:39 UTC on 2026-12-26 and was in its first stages when this pass landed; it has no figures here.
+F6b, F7 and F8 are recorded in `runs/`. F7, `make signoff RECORD=1` in a clean clone of commit e8f85c4 with an
+empty build folder, was stopped in detailed routing (record). Run F8, the same in a clean clone of commit 489fb40,
+started at 20:39 UTC on 2026-12-26 and was in detailed routing when this pass landed; it has no sign-off figures.
 
 ## Status
 
@@ -87,8 +87,9 @@ Open:
   each round it could not finish before this pass landed; F8 was running when it landed
 * the four mutants that survive because they change no port in any cycle of the bench (listed in
   `doc/verification.rst`)
-* detailed routing did not repeat between the machine of runs F3 to F5 and this one at the same thread count
-  (F5 and F6: 14 and 23 iterations from the same global route); every stage before it did
+* a run does not repeat exactly at the pinned thread count: from placement on the databases of runs F6, F7 and F8
+  differ in their bytes with equal stage reports, and detailed routing took F5's course in F8 (its first iterations)
+  and another in F6; the source of the difference was not traced
 * the quarter-load ratio passes by about 0.05 mW of fixed power (39.61% against 40%). The through-bus's run from its
   west-edge pins to its first stage in the north band now costs about what F2's inter-stage nets did (power groups
   in the F6b record)
@@ -142,8 +143,10 @@ and on 9398e4d, beside run F8's placement and tree, 13.0 minutes (14 passed, 0 f
 | `make ci` | the checks above, ending in a line of passed and failed steps |
 
 `build/` is a link to a cache folder in the working checkout and a plain folder elsewhere. Each stage saves its
-database and reruns only when the content of its inputs changes. The thread count is pinned (`NUM_THREADS = 12`), so
-a run repeats exactly.
+database and reruns only when the content of its inputs changes. The thread count is pinned (`NUM_THREADS = 12`).
+Synthesis, the floorplan and global placement then repeat byte for byte. From placement on, runs F6, F7 and F8 wrote
+databases that differ in their bytes while every stage report through global route was equal line for line, and
+detailed routing took different courses (run record "Sixth full pass and the release run").
 
 ## Layout of the repository
 
