@@ -4,7 +4,8 @@ Sixth full pass and the release run (runs F6, F6b, F7 and F8)
 Run F6 is ``make signoff RECORD=1`` in a clean clone with an empty build folder. It started at 16:41:32 UTC on
 2026-12-26 from commit 8935b7e, at 12 threads. Its stage inputs are those of run F5 (commit 621499f): only records
 and docs changed between them. The build folder of the earlier sessions was gone, so F5 could not be resumed at its
-ECO stage. This session's machine ran each stage about twice as fast as the one that ran F5.
+ECO stage. This session's machine ran the stages through global route in 25 minutes (F5: 49) and detailed routing in 37
+(F5: 109).
 
 Run F6 through detailed routing
 -------------------------------
@@ -100,9 +101,10 @@ So hold and setup passed at every mode and corner, and slew, capacitance and por
     fail gds/wires: 4 wires, vias or pins of the database are missing from the GDS: on M2 at 200.634 58.437 um, ...
     fail rule/V1.M2.EN.2: 14919 of 'enclosure of V1 by M2 on one side : 5nm' at (55.70, 72.98) ...
 
-Two causes: the ECO stage wrote its database after extraction, which drops the router's patches (the detailed
-routing stage already writes its database before extraction), and the 156 violations that the router left. The
-project's four checks on that layout all passed:
+The tool's note names one cause: the ECO stage wrote its database after extraction, which drops the router's
+patches (the detailed routing stage already writes its database before extraction). The 156 violations that the
+router left are another. The other faults were not traced one by one; F6b, with both causes removed, passed
+routing, drc and lvs. The project's four checks on that layout all passed:
 
 .. list-table::
    :header-rows: 1
