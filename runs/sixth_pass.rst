@@ -4,8 +4,8 @@ Sixth full pass and the release run (runs F6, F6b, F7 and F8)
 Run F6 is ``make signoff RECORD=1`` in a clean clone with an empty build folder. It started at 16:41:32 UTC on
 2026-12-26 from commit 8935b7e, at 12 threads. Its stage inputs are those of run F5 (commit 621499f): only records
 and docs changed between them. The build folder of the earlier sessions was gone, so F5 could not be resumed at its
-ECO stage. This session's machine ran the stages through global route in 25 minutes (F5: 49) and detailed routing in 37
-(F5: 109).
+ECO stage. This session's machine ran the stages through global route in 25 minutes (F5: 49) and detailed
+routing in 37 (F5: 109).
 
 Run F6 through detailed routing
 -------------------------------
@@ -162,27 +162,17 @@ UTC, 12 threads). The pending rows were taken out (commit e3bab5f) before its si
     eco: round 2, 0 router violations
     eco: round 3, before, worst slack ss setup 14.8 ps, ss hold 20.1 ps, ff setup 382.2 ps, ff hold 3.4 ps, 0 slew violations
 
-Round 1 made the same 81 changes as in F6. Each full routing took 12 iterations::
+Round 1 changed 81 cells, as in F6. Each full routing took 12 iterations::
 
     round 1  17192 3424 2659 585 249 127 66 53 53 3 3 0
     round 2  17315 3341 2697 505 230 119 58 58 2 2 2 0
 
 The router reported 33:44 elapsed for round 1, whose routing shared the machine with run F7's first stages, and
-27:46 for round 2, with a peak of 23.4 GB. The routed wire length after round 2 is 344,644 um. The one slew pin after round 1 came from the new routes: round 2's slew repair
-found 6 nets within its 15% margin and buffered 5, and its hold repair added 3 hold buffers. The stage ended at
+27:46 for round 2, with a peak of 23.4 GB. The routed wire length after round 2 is 344,644 um. The one slew pin
+after round 1 appeared on the new routes: round 2's slew repair found 6 nets within its 15% margin and buffered 5,
+and its hold repair added 3 hold buffers. The stage ended at
 20:19 with 90 new or changed cells in all, 0 router violations, and hold cells 66 scan link, 424 port, 0 between
 the clocks and 1,577 functional.
-
-Run F7: the release run, stopped
---------------------------------
-
-Run F7 is ``make signoff RECORD=1`` in a clean clone of commit e8f85c4 with an empty build folder, started at
-19:02:00 UTC at 12 threads, beside F6b's ECO stage. Its placement, tree and global route reports equal F6's line
-for line (global route at 19:30:10). At 19:40 the two routers held 21.6 and 19.7 GB with 6 GB of the machine's
-47 GB left, so F7's router was paused for two minutes, and at 19:43 F7 was stopped in its first routing iteration.
-With the ECO stage routing the whole design in each round (F6b: two rounds of about half an hour), F7 could not
-reach sign-off before this session had to land. The release run of issue 11 therefore stays open; F6b is not a
-run from an empty build folder.
 
 ``make signoff`` went on with the final stage, the GDS and sign-off, which took 14.5 minutes at ``-j 4`` (the
 ``mutants`` check last, at 872 s). Its last line, and the project's checks::
@@ -313,6 +303,25 @@ outside the units. Together the two groups cost 0.918 mW in the quarter window a
 ratio passes mainly on the smaller hold-cell count (0.036 against 0.170 mW) and the ``core_clk`` trunk (0.460
 against 0.528 mW). With 39.61% against the limit of 40%, the margin is 0.05 mW of fixed power.
 
+Run F7: the release run, stopped
+--------------------------------
+
+Run F7 is ``make signoff RECORD=1`` in a clean clone of commit e8f85c4 with an empty build folder, started at
+19:02:00 UTC at 12 threads, beside F6b's ECO stage. Its placement, tree and global route reports equal F6's line
+for line (global route at 19:30:10). At 19:40 the two routers held 21.6 and 19.7 GB with 6 GB of the machine's
+47 GB left, so F7's router was paused for two minutes, and at 19:43 F7 was stopped in its first routing iteration.
+With the ECO stage routing the whole design in each round (F6b: two rounds of about half an hour), F7 could not
+reach sign-off before this session had to land. The release run of issue 11 therefore stays open; F6b is not a
+run from an empty build folder.
+
+Run F8: the release run again
+-----------------------------
+
+Run F8 is ``make signoff RECORD=1`` in a clean clone of commit 489fb40 with an empty build folder, started at
+20:39:34 UTC at 12 threads. Only records had changed since e8f85c4. Its stage reports through global route (21:05)
+equal F6's line for line. Its detailed routing read ``17675 3388`` after two iterations, as F5 did, where F6 read
+``17762 3491``. F8 was still in detailed routing when this pass landed, and ends with the session.
+
 Findings left open
 ------------------
 
@@ -326,11 +335,3 @@ Findings left open
 * The quarter-load ratio passes by about 0.05 mW of fixed power.
 * A run does not repeat exactly at the pinned thread count (F5, F6 and F8 above). The first database that differs
   is known (placement in F8, the tree in F7); why it differs was not traced.
-
-Run F8: the release run again
------------------------------
-
-Run F8 is ``make signoff RECORD=1`` in a clean clone of commit 489fb40 with an empty build folder, started at
-20:39:34 UTC at 12 threads. Only records had changed since e8f85c4. Its stage reports through global route (21:05)
-equal F6's line for line. Its detailed routing read ``17675 3388`` after two iterations, as F5 did, where F6 read
-``17762 3491``. F8 was still in detailed routing when this pass landed, and ends with the session.
