@@ -45,7 +45,7 @@ on this machine::
     F5  17675 3388 2759 612 313 207 119 82 75 60 31 35 21 0
 
 The cause is not the machine alone. Run F8 below, on this machine with the same stage inputs, read
-``17675 3388`` in its first two iterations, F5's figures and not F6's. The databases of F6, F7 and F8 are equal
+``17675 3388 2759`` in its first three iterations, F5's figures and not F6's. The databases of F6, F7 and F8 are equal
 byte for byte through global placement; from placement (F8) or the tree (F7) on they differ in their bytes, while
 every stage report through global route is equal line for line. So the pinned thread count repeats the stage
 reports through global route, but not the databases, and detailed routing follows those differences.
@@ -318,9 +318,10 @@ Run F8: the release run again
 -----------------------------
 
 Run F8 is ``make signoff RECORD=1`` in a clean clone of commit 489fb40 with an empty build folder, started at
-20:39:34 UTC at 12 threads. Only records had changed since e8f85c4. Its stage reports through global route (21:05)
-equal F6's line for line. Its detailed routing read ``17675 3388`` after two iterations, as F5 did, where F6 read
-``17762 3491``. F8 was still in detailed routing when this pass landed, and ends with the session.
+20:39:34 UTC at 12 threads. Only the pending list and records had changed since e8f85c4. Its stage reports
+through global route (21:05) equal F6's line for line. Its detailed routing read ``17675 3388 2759`` after three
+iterations, as F5 did, where F6 read ``17762 3491 3094``. F8 was still in detailed routing when this pass landed,
+and ends with the session.
 
 Findings left open
 ------------------
