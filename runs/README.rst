@@ -330,12 +330,12 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - ``sixth_pass.rst``
    * - F8
      - a clean clone of 489fb40 with an empty build folder
-     - ``make signoff RECORD=1``; in detailed routing when the pass landed
+     - ``make signoff RECORD=1``; routed, in its ECO stage when the pass landed
      - +5.8 ps at global route
      - 0
      - +2.0 ps at global route (flow, FF)
      - 0
-     - 
+     - 0 router violations after 14 iterations
      - 7,165 um2 at global route
      - ``sixth_pass.rst``
    * - W1

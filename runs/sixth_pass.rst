@@ -44,10 +44,10 @@ on this machine::
     F6  17762 3491 3094 672 253 184 161 132 110 110 49 33 18 14 14 13 13 13 9 9 8 8 0
     F5  17675 3388 2759 612 313 207 119 82 75 60 31 35 21 0
 
-The cause is not the machine alone. Run F8 below, on this machine with the same stage inputs, read
-``17675 3388 2759`` in its first three iterations, F5's figures and not F6's. The databases of F6, F7 and F8 are equal
-byte for byte through global placement; from placement (F8) or the tree (F7) on they differ in their bytes, while
-every stage report through global route is equal line for line. So the pinned thread count repeats the stage
+The cause is not the machine alone. Run F8 below, on this machine with the same stage inputs, took F5's course
+iteration for iteration, to 0 violations after 14. The databases of F6, F7 and F8 are equal byte for byte through
+global placement; from placement (F8) or the tree (F7) on they differ in their bytes, while every stage report
+through global route is equal line for line. So the pinned thread count repeats the stage
 reports through global route, but not the databases, and detailed routing follows those differences.
 
 ECO stage: three attempts
@@ -319,9 +319,14 @@ Run F8: the release run again
 
 Run F8 is ``make signoff RECORD=1`` in a clean clone of commit 489fb40 with an empty build folder, started at
 20:39:34 UTC at 12 threads. Only the pending list and records had changed since e8f85c4. Its stage reports
-through global route (21:05) equal F6's line for line. Its detailed routing read ``17675 3388 2759`` after three
-iterations, as F5 did, where F6 read ``17762 3491 3094``. F8 was still in detailed routing when this pass landed,
-and ends with the session.
+through global route (21:05) equal F6's line for line. Its detailed routing read, iteration for iteration, what
+F5's had read on the other machine, and ended with 0 violations after 14 iterations (database at 21:44:53)::
+
+    F8  17675 3388 2759 612 313 207 119 82 75 60 31 35 21 0
+
+Its route report gives F5's figures too: 116,850 cells with fill, setup -21.1 ps at SS (TNS -954.5 ps, on
+``scan_en`` paths), hold -0.9 ps at SS and -5.6 ps at FF (TNS -80.7 ps). F8 was in its ECO stage when this pass
+landed, and ends with the session.
 
 Findings left open
 ------------------

@@ -48,7 +48,8 @@ kit's typical-only models (SRAM estimates 9.42, 3.14 and 1.03 mW in the full, qu
 Runs S1, W1, P1 to P5, C2 to C4, G2 to G5, F1, F2, F2b, E1, S-E1, T1, T3, T4, E2, S-E2, F3, T5, T6, T7, F4, F5, F6,
 F6b, F7 and F8 are recorded in `runs/`. F7, `make signoff RECORD=1` in a clean clone of commit e8f85c4 with an
 empty build folder, was stopped in detailed routing (record). Run F8, the same in a clean clone of commit 489fb40,
-started at 20:39 UTC on 2026-12-26 and was in detailed routing when this pass landed; it has no sign-off figures.
+started at 20:39 UTC on 2026-12-26, routed to 0 violations at 21:45 and was in its ECO stage when this pass landed;
+it has no sign-off figures.
 
 ## Status
 
@@ -77,19 +78,19 @@ Closed:
 * the power report by group on the final layout (`make power-groups-final`, `runs/power_groups_f6b.txt`)
 * hand-off views from `make handoff`, each read back in a fresh session and shown failing on a broken copy, built
   from F6b's final database (integration notes, Hand-off views)
-* CI under its 20-minute aim with every check kept: 13.4 and 13.0 minutes on commits 8935b7e and 9398e4d at 3
-  threads, beside runs F6 and F8
+* CI under its 20-minute aim with every check kept: 13.4, 13.0 and 11.7 minutes on commits 8935b7e, 9398e4d and
+  b3022e3 at 3 threads, beside runs F6 and F8
 
 Open:
 
 * the release run (issue 11): one `make signoff` from an empty build folder of the release commit, then release 1.0
   and `make handoff` on it. F7 was stopped in detailed routing, since with the ECO stage routing the whole design in
-  each round it could not finish before this pass landed; F8 was running when it landed
+  each round it could not finish before this pass landed; F8 was in its ECO stage when it landed
 * the four mutants that survive because they change no port in any cycle of the bench (listed in
   `doc/verification.rst`)
 * a run does not repeat exactly at the pinned thread count: from placement on the databases of runs F6, F7 and F8
-  differ in their bytes with equal stage reports, and detailed routing took F5's course in F8 (its first iterations)
-  and another in F6; the source of the difference was not traced
+  differ in their bytes with equal stage reports, and detailed routing took F5's course in F8 (14 iterations, every
+  count equal) and another in F6 (23); the source of the difference was not traced
 * the quarter-load ratio passes by about 0.05 mW of fixed power (39.61% against 40%). The through-bus's run from its
   west-edge pins to its first stage in the north band now costs about what F2's inter-stage nets did (power groups
   in the F6b record)
@@ -124,7 +125,8 @@ detailed routing, it took 21.5 and 20.9 minutes (14 passed, 0 failed), and on 9b
 route, 21.8 minutes (14 passed, 0 failed, global placement at 6 threads), and on b39b546, beside run F5's detailed
 routing on 5 cores at 4 threads, 24.2 minutes (14 passed, 0 failed). On this session's machine, on commit 8935b7e at
 3 threads beside run F6's first stages, it took 13.4 minutes (14 passed, 0 failed; global placement 8.3 minutes),
-and on 9398e4d, beside run F8's placement and tree, 13.0 minutes (14 passed, 0 failed).
+and on 9398e4d and b3022e3, beside run F8's placement and detailed routing, 13.0 and 11.7 minutes (14 passed, 0
+failed each).
 
 | command | result |
 |---|---|
