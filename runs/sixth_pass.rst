@@ -325,8 +325,14 @@ F5's had read on the other machine, and ended with 0 violations after 14 iterati
     F8  17675 3388 2759 612 313 207 119 82 75 60 31 35 21 0
 
 Its route report gives F5's figures too: 116,850 cells with fill, setup -21.1 ps at SS (TNS -954.5 ps, on
-``scan_en`` paths), hold -0.9 ps at SS and -5.6 ps at FF (TNS -80.7 ps). F8 was in its ECO stage when this pass
-landed, and ends with the session.
+``scan_en`` paths), hold -0.9 ps at SS and -5.6 ps at FF (TNS -80.7 ps). Its ECO stage's first round read and
+changed what F5's had::
+
+    eco: round 1, before, worst slack ss setup 6.0 ps, ss hold -0.9 ps, ff setup 383.6 ps, ff hold -3.0 ps, 14 slew violations
+    eco: round 1, 90 new or changed cells, wires cleared on 88 of 175 nets
+    eco: round 1, wires cleared on 52991 more nets, routed again from the guides
+
+F8 was in that round's routing when this pass landed, and ends with the session.
 
 Findings left open
 ------------------

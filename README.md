@@ -78,8 +78,8 @@ Closed:
 * the power report by group on the final layout (`make power-groups-final`, `runs/power_groups_f6b.txt`)
 * hand-off views from `make handoff`, each read back in a fresh session and shown failing on a broken copy, built
   from F6b's final database (integration notes, Hand-off views)
-* CI under its 20-minute aim with every check kept: 13.4, 13.0 and 11.7 minutes on commits 8935b7e, 9398e4d and
-  b3022e3 at 3 threads, beside runs F6 and F8
+* CI under its 20-minute aim with every check kept: 13.4, 13.0, 11.7 and 13.3 minutes on commits 8935b7e, 9398e4d,
+  b3022e3 and e6b6ac4 at 3 threads, beside runs F6 and F8
 
 Open:
 
@@ -125,8 +125,7 @@ detailed routing, it took 21.5 and 20.9 minutes (14 passed, 0 failed), and on 9b
 route, 21.8 minutes (14 passed, 0 failed, global placement at 6 threads), and on b39b546, beside run F5's detailed
 routing on 5 cores at 4 threads, 24.2 minutes (14 passed, 0 failed). On this session's machine, on commit 8935b7e at
 3 threads beside run F6's first stages, it took 13.4 minutes (14 passed, 0 failed; global placement 8.3 minutes),
-and on 9398e4d and b3022e3, beside run F8's placement and detailed routing, 13.0 and 11.7 minutes (14 passed, 0
-failed each).
+and on 9398e4d, b3022e3 and e6b6ac4, beside run F8, 13.0, 11.7 and 13.3 minutes (14 passed, 0 failed each).
 
 | command | result |
 |---|---|
