@@ -338,6 +338,16 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 0 router violations after 14 iterations
      - 7,165 um2 at global route
      - ``sixth_pass.rst``
+   * - R1
+     - a clean clone of 0856b4a with an empty build folder
+     - ``make signoff RECORD=1``, the release run; in its ECO stage's second round at 04:15
+     - +16.4 ps after ECO round 1 (flow, SS)
+     - 0
+     - +3.6 ps after ECO round 1 (flow, FF)
+     - 0
+     - 0 router violations after detailed routing and after ECO round 1
+     - 7,165 um2 at global route
+     - ``release.rst``
    * - W1
      - 259049b
      - power ratios on P3's synthesized netlist

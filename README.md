@@ -46,10 +46,11 @@ Total power in the workload window at TT is 43.2 mW, with the SRAMs' share an es
 kit's typical-only models (SRAM estimates 9.42, 3.14 and 1.03 mW in the full, quarter and idle windows).
 
 Runs S1, W1, P1 to P5, C2 to C4, G2 to G5, F1, F2, F2b, E1, S-E1, T1, T3, T4, E2, S-E2, F3, T5, T6, T7, F4, F5, F6,
-F6b, F7 and F8 are recorded in `runs/`. F7, `make signoff RECORD=1` in a clean clone of commit e8f85c4 with an
-empty build folder, was stopped in detailed routing (record). Run F8, the same in a clean clone of commit 489fb40,
-started at 20:39 UTC on 2026-12-26, routed to 0 violations at 21:45 and was in its ECO stage when this pass landed;
-it has no sign-off figures.
+F6b, F7, F8 and R1 are recorded in `runs/`. F7 and F8, `make signoff RECORD=1` in clean clones of commits e8f85c4
+and 489fb40 with empty build folders, ended before sign-off (record "Sixth full pass and the release run"). Run
+R1, the release run, is the same in a clean clone of commit 0856b4a. It started at 22:20 UTC on 2026-12-26 and was
+in its ECO stage's second round at 04:15 on this slower machine, with 0 router violations after detailed routing and
+after the first round (record "Release run").
 
 ## Status
 
@@ -84,8 +85,8 @@ Closed:
 Open:
 
 * the release run (issue 11): one `make signoff` from an empty build folder of the release commit, then release 1.0
-  and `make handoff` on it. F7 was stopped in detailed routing, since with the ECO stage routing the whole design in
-  each round it could not finish before this pass landed; F8 was in its ECO stage when it landed
+  and `make handoff` on it. Run R1 is that run; on this session's machine it takes about seven hours, since detailed
+  routing and each ECO round's full routing take 85 to 110 minutes here (40 and 30 on the last machine)
 * the four mutants that survive because they change no port in any cycle of the bench (listed in
   `doc/verification.rst`)
 * a run does not repeat exactly at the pinned thread count: from placement on the databases of runs F6, F7 and F8
