@@ -215,23 +215,25 @@ For DR-10 and DR-11, the flow library's through-bus search now passes hold cells
 bus's repeaters to ``BUFx2`` in F5 (27 in F3). The quarter-load ratio on a routed netlist with them is not measured
 yet, and DR-11 stays open.
 
-Status after run F6b
---------------------
+Status after run R1
+-------------------
 
-Run F6b (record "Sixth full pass and the release run") passed sign-off with every project check passed, on the ECO
-stage's layout of run F6's routed database. No run from an empty build folder has passed sign-off yet.
+Run R1, the release run (record "Release run"), is ``make signoff`` from an empty build folder of commit 0856b4a.
+It passed sign-off with every project check passed.
 
-* DR-9 is met. The west region holds 55.3% at the first placement and 57.44% on the final layout (2,941.6 of
+* DR-9 is met. The west region holds 55.3% at the first placement and 57.46% on the final layout (2,942.7 of
   5,121.2 um2), within the 60% that the plan applies at both, with ``dof_input`` and the through-bus's first stage
   in the north band (F2: 58.0% and 63.49%).
-* DR-10 is met. The SRAM clock branches cost 0.137 mW in the full window, 0.035 mW at quarter load and none in
+* DR-10 is met. The SRAM clock branches cost 0.138 mW in the full window, 0.035 mW at quarter load and none in
   idle, and idle standard-cell power is 6.36% of full load (limit 15%).
 * DR-11 is met, with little margin. Quarter load is 39.61% of full load in standard-cell power at TT on the routed
   netlist (limit 40%; F2 41.21%), about 0.05 mW of fixed power below the limit. The through-bus repeaters are
   ``BUFx2`` and the inter-stage nets are short, but the bus's run from its west-edge pins to its first stage now
-  costs about as much as F2's inter-stage nets did (power groups in the run record). Most of the gain came from the
-  hold cells (2,067 on the final layout against 4,445) and the ``core_clk`` trunk.
+  costs about as much as F2's inter-stage nets did (power groups in the record "Sixth full pass and the release
+  run"). Most of the gain came from the hold cells (2,077 on the final layout against 4,445) and the ``core_clk``
+  trunk.
 
-Each class of issue 10 has its line in the F6b record's table by class: hold (no miss at any mode and corner, and
-the scan-link hold cells from 1,338 to 28 after the tree), electrical (no slew pin over, every used port buffered),
+Each class of issue 10 has its line in the table by class of the record "Sixth full pass and the release run" (F6b
+against F2), and the release run's record compares R1 with F6b: hold (no miss at any mode and corner, and the
+scan-link hold cells from 1,338 to 28 after the tree), electrical (no slew pin over, every used port buffered),
 the quarter-load ratio and the west region's density.

@@ -8,11 +8,10 @@ at 52% of the core, and it was fixed when the RTL was frozen. The core is 218.86
 margin of 4.32 um to the east and west and 2.16 um to the north and south, which gives 227.50 x 113.94 um. Signals
 route on M2 to M7, and M8 and M9 carry only the power grid, at the pitch of the top's grid.
 
-Each figure in these notes is named with the run that produced it. Run F6b is the run whose layout passed sign-off
-(``SIGNOFF PASS``) with every project check passed (run record "Sixth full pass and the release run"). It ran the ECO
-stage, the final stage, the GDS and sign-off on the routed database of run F6, which started from an empty build
-folder. Figures of run F2 (run record "Second full pass (run F2)") remain only where no later run measured them, and
-are named so.
+Each figure in these notes is named with the run that produced it. Run R1 is the release run of release 1.0:
+``make signoff`` from an empty build folder of commit 0856b4a, which gave ``SIGNOFF PASS`` with every project
+check passed (run record "Release run"). Figures of run F2 (run record "Second full pass (run F2)") remain only
+where no later run measured them, and are named so.
 
 Pins
 ----
@@ -56,7 +55,7 @@ the exact order is given by the DEF that the layout writes.
 Each port that the logic uses, except ``core_clk`` and ``cfg_clk``, meets a buffer placed by its pin. An input pin
 therefore drives one buffer input, and an output pin is driven by one buffer. The clock pins drive their trees
 directly. The unread inputs ``axi_awprot`` and ``axi_arprot`` have no load, and ``axi_bresp[0]`` and
-``axi_rresp[0]`` are constant 0, because the responses are ``OKAY`` or ``SLVERR`` only. On run F6b's layout
+``axi_rresp[0]`` are constant 0, because the responses are ``OKAY`` or ``SLVERR`` only. On run R1's layout
 sign-off found no port that meets logic without a buffer. Run F2 predated the port buffers, and 47 of its ports,
 the AXI addresses among them, reached logic directly.
 
@@ -94,24 +93,24 @@ file. After the tree is built, and again after global routing, delay buffers (``
 registers at SS. Sign-off propagates both clocks, so STA times whatever difference remains inside the block, and the
 inter-clock uncertainty carries only the SoC's 40 ps. The top must deliver the two rising edges to the pins within
 that budget, and it need not compensate for the difference between the block's two trees. On the routed wires of
-run F6b the two means are 18.6 ps apart at SS, which STA times inside the block.
+run R1 the two means are 17.6 ps apart at SS, which STA times inside the block.
 
-.. list-table:: Clock figures of run F6b, from sign-off
+.. list-table:: Clock figures of run R1, from sign-off
    :header-rows: 1
    :widths: 60 40
 
    * - figure
      - value
    * - mean register arrival at SS, ``core_clk`` and ``cfg_clk``
-     - 480.4 and 499.0 ps
+     - 481.0 and 498.6 ps
    * - mean register arrival at TT and FF, ``core_clk`` and ``cfg_clk``
-     - 357.7 and 367.8 ps; 289.4 and 291.4 ps
+     - 358.2 and 367.5 ps; 289.8 and 291.1 ps
    * - clock skew, largest spread of register arrivals in one clock
-     - 74.8 ps
+     - 76.9 ps
    * - port-register skew, largest distance of a register on a port path from its clock's mean, at SS
-     - 35.6 ps for ``core_clk`` (limit 62.5 ps), 11.9 ps for ``cfg_clk`` (limit 125 ps)
+     - 35.9 ps for ``core_clk`` (limit 62.5 ps), 12.0 ps for ``cfg_clk`` (limit 125 ps)
    * - clock-pin slew at TT
-     - 44.8 ps, limit 60 ps
+     - 44.0 ps, limit 60 ps
 
 Port budgets
 ------------
@@ -226,7 +225,7 @@ acknowledgement and a configuration reset clears the request.
 
 When both block resets are asserted together, the block is as after power-up once both have been released. At
 power-up all three resets must be asserted with the clocks running, because only ``fabric_rst_n`` clears the
-through-bus valid flops. On run F6b's final netlist the four-state reset check found no control output unknown after
+through-bus valid flops. On run R1's final netlist the four-state reset check found no control output unknown after
 the three resets at their minimum lengths. The outcomes of a reset that meets a commit or an access are given in
 the interface specification, sections Resets and Parameter commit.
 
@@ -333,7 +332,7 @@ testbench's workload and with the SDC's drivers and loads. The static IR drop is
 ``VDD`` and ``VSS`` fed at the M9 pins. The loads are those of the plan, section Tile order and throughput. The
 project's power breakdown reads the same routed netlist at TT in the full, quarter and idle windows.
 
-.. list-table:: Power figures of run F6b
+.. list-table:: Power figures of run R1
    :header-rows: 1
    :widths: 60 40
 
@@ -350,7 +349,7 @@ project's power breakdown reads the same routed netlist at TT in the full, quart
    * - static IR drop
      - 1.30% on ``VDD`` (9.12 mV) and 1.22% on ``VSS`` (8.51 mV), limit 3%, worst at a row lane's reversal SRAM
    * - standard-cell power at full, quarter and idle load
-     - 11.74, 4.65 and 0.746 mW: quarter load 39.61% and idle 6.36% of full load
+     - 11.74, 4.65 and 0.747 mW: quarter load 39.61% and idle 6.36% of full load
    * - SRAM power from the views at full, quarter and idle load, an estimate
      - 9.42, 3.14 and 1.03 mW
 
@@ -383,17 +382,17 @@ chain 15. The order is therefore given by the netlist that the layout writes. Ea
 to the next, so a chain with an odd number of flops inverts the data that it shifts.
 
 In ``shift`` ``scan_en`` is high, which selects SI at the scan flops and opens the clock gates, and both clock pins
-carry the 100 MHz scan clock. ``scan_en`` must be low in ``func``. On run F6b's final netlist, with the chains in
+carry the 100 MHz scan clock. ``scan_en`` must be low in ``func``. On run R1's final netlist, with the chains in
 the order by clock gate, the scan shift simulation passed a pattern through each chain.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views below from the final database into ``build/twinspot_dof/handoff`` and then reads
-each one back in a session of its own. On run F6b's final database every read-back passed: the abstract with 879
-signal pins on their edges and layers, the netlist with 52,481 cells linked at SS, both timing models with the 879
-ports, both SDCs read with no message, and each SPEF with every loaded net annotated. The release run's own
-``make handoff`` has not been run. ``make handoff-check`` runs the read-backs, after writing any view that is out
+each one back in a session of its own. On run R1's final database, by that run's own ``make handoff``, every read-back
+passed: the abstract with 879 signal pins on their edges and layers, the netlist with 52,489 cells linked at SS,
+both timing models with the 879 ports, both SDCs read with no message, and each SPEF with every loaded net
+annotated. ``make handoff-check`` runs the read-backs, after writing any view that is out
 of date. A read-back proves only that a view is readable and agrees with the others. Timing and layout are judged by
 sign-off.
 
@@ -460,7 +459,7 @@ stage runs, ``extract_parasitics`` with the kit's ``rcx_patterns.rules`` after t
 resistance of the cuts (V1 to V3 17.2 ohm, V4 and V5 11.8 ohm, V6 and V7 8.2 ohm, V8 6.3 ohm). On run F2's
 final database this extraction matched sign-off's SS, TT and FF parasitics in everything but the date line. There,
 544 drivers have no parasitics because nothing loads them: 312 outputs of the clock tree's dummy loads, 226 unused
-SRAM read data bits and the six ``axi_awprot`` and ``axi_arprot`` inputs. On run F6b's final database the read-back
+SRAM read data bits and the six ``axi_awprot`` and ``axi_arprot`` inputs. On run R1's final database the read-back
 counts 543 such drivers; that extraction was not compared with sign-off's.
 
 Constraints
@@ -487,26 +486,26 @@ signal inputs. The models hold the ``func`` arcs only, without the scan ports' s
 Timing and layout results
 -------------------------
 
-Run F6b's layout passed sign-off: ``SIGNOFF PASS twinspot_dof: 27 passed``, with lock, frozen, antenna, rebuilt,
+Run R1's layout passed sign-off: ``SIGNOFF PASS twinspot_dof: 27 passed``, with lock, frozen, antenna, rebuilt,
 levels, faults and record not applicable. Run F2's layout, before the closure changes, had missed hold at every
 corner and the slew limit at SS.
 
-.. list-table:: Figures of run F6b, from sign-off
+.. list-table:: Figures of run R1, from sign-off
    :header-rows: 1
    :widths: 50 50
 
    * - figure
      - value
    * - setup slack in ``func`` at SS, TT and FF
-     - +14.8, +296.8 and +383.7 ps
+     - +9.2, +321.3 and +383.3 ps
    * - setup slack in ``shift`` at SS, TT and FF
-     - +677.9, +831.8 and +920.0 ps
+     - +677.9, +831.9 and +920.2 ps
    * - hold slack at SS, TT and FF, ``func`` and ``shift`` alike
-     - +20.1, +12.0 and +3.4 ps
+     - +21.8, +11.8 and +4.0 ps
    * - worst slew at SS, and pins over the 320 ps limit
-     - 288.1 ps, none at any mode and corner
+     - 278.5 ps, none at any mode and corner
    * - cells, cell area, utilization
-     - 52,473 placed cells, 7,172.8 um2, 57.68%
+     - 52,481 placed cells, 7,173.7 um2, 57.68%
    * - router violations, opens, shorts
      - 0, 0, 0
 
@@ -522,8 +521,8 @@ The block has not been integrated in a top level, and its checks have the limits
   port delays, so the top must read them together with the block's netlist.
 * No LVS has been run beyond sign-off's own check. On ASAP7 it holds each cell's layout to the library's and
   traces the GDS's metal and vias to the pins, supplies included, without extracting devices. It passed its items
-  on run F6b's layout.
-* DRC ran the deck on 56 of the die's 276 windows in run F6b, as the tool chooses, and found no judged violation
-  there. The 29,020 markers in 18 rules that stock blocks also break are not judged.
+  on run R1's layout.
+* DRC ran the deck on 56 of the die's 276 windows in run R1, as the tool chooses, and found no judged violation
+  there. The 29,110 markers in 18 rules that stock blocks also break are not judged.
 * DRC and LVS take the SRAMs as black boxes with their LEF pins, because they have no layout.
 * Only scan shift has been simulated on the chains, not capture.

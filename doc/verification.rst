@@ -118,9 +118,9 @@ reached, not that its effect was checked, and the mutant survivors below are the
 What is not run yet
 -------------------
 
-Gate-level simulation and the checks that need a routed layout passed in run F6b's sign-off (``gatesim`` 24 of 24
-items, and the scan shift simulation and four-state reset check on its final netlist), which resumed from run F6's
-routed stages; no sign-off run from an empty build folder has passed yet. The four-state reset check covers one
+Gate-level simulation and the checks that need a routed layout passed in the release run's sign-off, run R1 from an
+empty build folder (``gatesim`` 24 of 24 items, and the scan shift simulation and four-state reset check on its
+final netlist). The four-state reset check covers one
 reset sequence (all three resets from time zero) and not a reset alone in mid-traffic. The scan shift
 simulation tests shift only, not capture.
 

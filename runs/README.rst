@@ -340,13 +340,13 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - ``sixth_pass.rst``
    * - R1
      - a clean clone of 0856b4a with an empty build folder
-     - ``make signoff RECORD=1``, the release run; in its ECO stage's second round at 04:15
-     - +16.4 ps after ECO round 1 (flow, SS)
+     - ``make signoff RECORD=1``, the release run: ``SIGNOFF PASS``, every project check passed
+     - +9.2 ps (sign-off, SS)
      - 0
-     - +3.6 ps after ECO round 1 (flow, FF)
+     - +4.0 ps (sign-off, FF)
      - 0
-     - 0 router violations after detailed routing and after ECO round 1
-     - 7,165 um2 at global route
+     - 0 router violations, 0 judged DRC markers
+     - 7,173.7 um2
      - ``release.rst``
    * - W1
      - 259049b

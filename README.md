@@ -6,41 +6,39 @@ plane, and runs a first-order recursive filter forward and backward along every 
 core, restarting at occlusion edges. The block is hardened flat as `twinspot_dof` on ASAP7 at 800 MHz, with about
 52,500 placed cells and eight SRAMs. It also carries the noise reducer's 288-bit through-bus across its outline.
 
-![Routed layout of run F6b](runs/routed.png)
+![Routed layout of run R1, release 1.0](runs/routed.png)
 
-The picture is the GDS of run F6b (commits e8f85c4 and e3bab5f), drawn by `make layout-image`: M2 grey, M3 light
+The picture is the GDS of run R1, the release run of release 1.0 (commit 0856b4a), drawn by `make layout-image`: M2 grey, M3 light
 blue, M4 green, M5 light orange, M6 orange, M7 purple, cell outlines black. The eight SRAMs are the open areas
 crossed only by M5 to M7: the four transpose banks in the middle, the row lanes' reversal SRAMs west of them and the
 column lanes' east. The placed design of run P4, with cells coloured by unit, is `runs/placed.png`.
 
 ## Targets
 
-The figures are those of run F6b, `make signoff RECORD=1` in a clean clone of commit e8f85c4 (pulled to e3bab5f,
-which only empties the pending list, before its sign-off step) whose build folder held run F6's stages through
-detailed routing (F6: a clean clone of commit 8935b7e with an empty build folder, the same stage inputs). F6b ran
-the ECO stage, the final stage, the GDS, sign-off and the project's checks, and gave `SIGNOFF PASS` with every
-project check passed (run record "Sixth full pass and the release run"). Sign-off figures
-are at the corner named; the power ratios are standard-cell power at TT on the routed netlist with its SPEF.
+The figures are those of run R1, the release run: `make signoff RECORD=1` in a clean clone of commit 0856b4a with
+an empty build folder, which gave `SIGNOFF PASS` with every project check passed (run record "Release run").
+Sign-off figures are at the corner named; the power ratios are standard-cell power at TT on the routed netlist with
+its SPEF.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| cells | about 50,000, at most 100,000 | 46,661 synthesized; 52,473 standard cells on the final layout, 116,950 with fill and decap | F6b |
-| sustained cycles per tile | at most 520 | 512 | bench `workload`, F6b |
-| setup at SS in `func` | met | +14.8 ps (`u_params.gain[1]` to `u_coef.c2_product[0][31]`) | F6b |
-| hold at SS, TT, FF | met | +20.1, +12.0 and +3.4 ps, in `func` and `shift` | F6b |
-| outline | rectangle 2:1, 52% at RTL freeze; die at most 25,922 um2 | core 218.86 x 109.62 um, die 227.50 x 113.94 um (25,921.6 um2) | P4, F6b |
-| SLVT share | at most 32% | 7.26% (3,811 of 52,473) | F6b |
-| flops behind clock gates | at least 90% | 99.45% (5,805 of 5,837) | F6b |
-| west region density | at most 60%, at the first placement and on the final layout | 55.3% at the first placement, 57.44% on the final layout (2,941.6 of 5,121.2 um2) | F6b |
-| idle power, share of full load | at most 15% | 6.36% (0.746 of 11.74 mW) | F6b |
-| quarter load, share of full load | at most 40% | 39.61% (4.65 of 11.74 mW) | F6b |
-| slew | 320 ps at SS | 0 pins over at every mode and corner; worst 288.1 ps at SS | F6b |
-| port buffers | every used port | 0 ports meet logic without a buffer | F6b |
-| clock-pin slew | 60 ps at TT | 44.8 ps | F6b |
-| port-register skew | sign-off's bar for ASAP7 | `core_clk` 35.6 ps (bar 62.5), `cfg_clk` 11.9 ps (bar 125) at SS | F6b |
-| static IR drop | 3% per rail | 1.30% on VDD (9.12 mV), 1.22% on VSS | F6b |
-| routing and DRC | no violation | 0 router violations, 0 opens and shorts; DRC 0 judged markers in the 56 windows the tool checked | F6b |
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS twinspot_dof: 27 passed` (lock, frozen, antenna, rebuilt, levels, faults and record not applicable) | F6b |
+| cells | about 50,000, at most 100,000 | 46,661 synthesized; 52,481 standard cells on the final layout, 116,973 with fill and decap | R1 |
+| sustained cycles per tile | at most 520 | 512 | bench `workload`, R1 |
+| setup at SS in `func` | met | +9.2 ps (`lane_1.u_col_lane_1.bp_state[30]` to `lane_1.u_col_lane_1.channels[2].u_backward.k[19]`) | R1 |
+| hold at SS, TT, FF | met | +21.8, +11.8 and +4.0 ps, in `func` and `shift` | R1 |
+| outline | rectangle 2:1, 52% at RTL freeze; die at most 25,922 um2 | core 218.86 x 109.62 um, die 227.50 x 113.94 um (25,921.6 um2) | P4, R1 |
+| SLVT share | at most 32% | 7.26% (3,812 of 52,481) | R1 |
+| flops behind clock gates | at least 90% | 99.45% (5,805 of 5,837) | R1 |
+| west region density | at most 60%, at the first placement and on the final layout | 55.3% at the first placement, 57.46% on the final layout (2,942.7 of 5,121.2 um2) | R1 |
+| idle power, share of full load | at most 15% | 6.36% (0.747 of 11.74 mW) | R1 |
+| quarter load, share of full load | at most 40% | 39.61% (4.65 of 11.74 mW) | R1 |
+| slew | 320 ps at SS | 0 pins over at every mode and corner; worst 278.5 ps at SS | R1 |
+| port buffers | every used port | 0 ports meet logic without a buffer | R1 |
+| clock-pin slew | 60 ps at TT | 44.0 ps | R1 |
+| port-register skew | sign-off's bar for ASAP7 | `core_clk` 35.9 ps (bar 62.5), `cfg_clk` 12.0 ps (bar 125) at SS | R1 |
+| static IR drop | 3% per rail | 1.30% on VDD (9.12 mV), 1.22% on VSS | R1 |
+| routing and DRC | no violation | 0 router violations, 0 opens and shorts; DRC 0 judged markers in the 56 windows the tool checked | R1 |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS twinspot_dof: 27 passed` (lock, frozen, antenna, rebuilt, levels, faults and record not applicable) | R1 |
 
 Total power in the workload window at TT is 43.2 mW, with the SRAMs' share an estimate from scaled views of the
 kit's typical-only models (SRAM estimates 9.42, 3.14 and 1.03 mW in the full, quarter and idle windows).
@@ -48,17 +46,20 @@ kit's typical-only models (SRAM estimates 9.42, 3.14 and 1.03 mW in the full, qu
 Runs S1, W1, P1 to P5, C2 to C4, G2 to G5, F1, F2, F2b, E1, S-E1, T1, T3, T4, E2, S-E2, F3, T5, T6, T7, F4, F5, F6,
 F6b, F7, F8 and R1 are recorded in `runs/`. F7 and F8, `make signoff RECORD=1` in clean clones of commits e8f85c4
 and 489fb40 with empty build folders, ended before sign-off (record "Sixth full pass and the release run"). Run
-R1, the release run, is the same in a clean clone of commit 0856b4a. It started at 22:20 UTC on 2026-12-26 and was
-in its ECO stage's second round at 04:15 on this slower machine, with 0 router violations after detailed routing and
-after the first round (record "Release run").
+R1, the release run, is the same in a clean clone of commit 0856b4a. It ran from 22:20 UTC on 2026-12-26 to 04:59
+on 2026-12-27 and gave `SIGNOFF PASS` with every project check passed (record "Release run"). Its power ratios and
+power groups are in that record and in `runs/power_groups_r1.txt`.
 
 ## Status
 
-The block passes sign-off on run F6b's layout: `SIGNOFF PASS`, with the scan shift simulation, the four-state reset
-check, the final report and both power ratios passed, and `signoff/pending` empty. F6b resumed from run F6's routed
-stages, so no single `make signoff` from an empty build folder has yet given `SIGNOFF PASS`, and release 1.0 is not
-declared. The outline is fixed at 218.862 x 109.62 um (52% utilization of the synthesized cells and macros, derived
-in `doc/plan.rst`). The RTL was frozen at commit 3e48ef8 and changed once after the freeze (commit f0bdf1b):
+Release 1.0 is commit 0856b4a. Its release run R1, one `make signoff` from an empty build folder of that commit,
+gave `SIGNOFF PASS` (27 checks passed) with the scan shift simulation, the four-state reset check, the final report
+and both power ratios passed, and `signoff/pending` empty. `make handoff` on R1's final database wrote every view
+and each read-back passed. The block is signed off. Commits after 0856b4a change only records, documents and the
+committed figures of R1 (`runs/signoff.csv`, `runs/routed.png`).
+
+The outline is fixed at 218.862 x 109.62 um (52% utilization of the synthesized cells and macros, derived in
+`doc/plan.rst`). The RTL was frozen at commit 3e48ef8 and changed once after the freeze (commit f0bdf1b):
 `u_regs.done_seen` takes the configuration reset, and the three assertions check only once their domain was seen in
 reset, so that the reset runs start from random states with every assertion on.
 
@@ -71,31 +72,35 @@ Closed:
 * sign-off's function checks in CI: `signoff run signoff/twinspot_dof.toml --only lock,design,bench,mutants,coverage`
   passes (mutants 27 of 30, control 19 of 20, lines and branches 100% with the saturation of DR-13 excluded)
 * closure (issue 10): hold, slew, port buffers, the quarter-load ratio and the west region's density, each met on
-  F6b's layout (before-and-after table by class against F2 in the run record). The changes: scan chains by clock
-  gate, a buffer by every used port's pin, slew repair 20% under the limit before routing, `dof_input` and the
+  the release run's layout (R1) and before it on F6b's (before-and-after table by class against F2 in the record
+  "Sixth full pass and the release run", and R1 against F6b in the record "Release run"). The changes: scan chains
+  by clock gate, a buffer by every used port's pin, slew repair 20% under the limit before routing, `dof_input` and the
   through-bus's first stage in the north band with the pixel pins over the band's west end, M5 straps clear of the
   region edges, the through-bus repeaters set to `BUFx2`, and an ECO stage in rounds that repairs slew, setup and
   hold on the extracted wires and routes the design again from the guides
-* the power report by group on the final layout (`make power-groups-final`, `runs/power_groups_f6b.txt`)
+* the power report by group on the final layout (`make power-groups-final`, `runs/power_groups_r1.txt`)
 * hand-off views from `make handoff`, each read back in a fresh session and shown failing on a broken copy, built
-  from F6b's final database (integration notes, Hand-off views)
-* CI under its 20-minute aim with every check kept: 13.4, 13.0, 11.7 and 13.3 minutes on commits 8935b7e, 9398e4d,
-  b3022e3 and e6b6ac4 at 3 threads, beside runs F6 and F8
+  from R1's final database by that run's own `make handoff` (integration notes, Hand-off views)
+* release 1.0 (issue 11): the release run R1 from an empty build folder, with the power ratios measured on its
+  routed netlist, and the integration notes and design review status brought up to it
+* CI with every check kept: 13.4, 13.0, 11.7 and 13.3 minutes on commits 8935b7e, 9398e4d, b3022e3 and e6b6ac4 at
+  3 threads on the last session's machine, beside runs F6 and F8
 
 Open:
 
-* the release run (issue 11): one `make signoff` from an empty build folder of the release commit, then release 1.0
-  and `make handoff` on it. Run R1 is that run; on this session's machine it takes about seven hours, since detailed
-  routing and each ECO round's full routing take 85 to 110 minutes here (40 and 30 on the last machine)
+* CI's 20-minute aim on this session's slower machine: on commit 0856b4a, at 3 threads beside R1's detailed routing,
+  CI took 30 minutes (14 passed, 0 failed), 17 of them in global placement
+* a full `make signoff` takes about 6 hours 40 minutes on this session's machine (2 hours 40 on the last one),
+  mostly in detailed routing (110 minutes) and the ECO stage's two full routings (84 and 70 minutes)
 * the four mutants that survive because they change no port in any cycle of the bench (listed in
   `doc/verification.rst`)
 * a run does not repeat exactly at the pinned thread count: from placement on the databases of runs F6, F7 and F8
-  differ in their bytes with equal stage reports, and detailed routing took F5's course in F8 (14 iterations, every
-  count equal) and another in F6 (23); the source of the difference was not traced
+  differ in their bytes with equal stage reports, and detailed routing took F5's course in F8 and R1 (14
+  iterations, every count equal) and another in F6 (23); the source of the difference was not traced
 * the quarter-load ratio passes by about 0.05 mW of fixed power (39.61% against 40%). The through-bus's run from its
   west-edge pins to its first stage in the north band now costs about what F2's inter-stage nets did (power groups
-  in the F6b record)
-* the ECO stage routes the whole design again in each round (about half an hour a round), because routing only the
+  in the records of F6b and R1)
+* the ECO stage routes the whole design again in each round (half an hour to 84 minutes a round), because routing only the
   touched nets stopped with DRT-1231 in run F6 and a second call in the same session did not converge; the cause in
   the router was not traced
 * the flow's hold repair leaves `scan_en` free, so it also buffers `scan_en` paths to `SE` pins, which both sign-off
@@ -124,9 +129,11 @@ verdict and time, and `build/ci` keeps its log. On a clean clone of commit 0ccae
 machine, CI took 24 minutes against 35 before; global placement alone took 12. On commits 43fc5ac and a8965ee, beside run F3's
 detailed routing, it took 21.5 and 20.9 minutes (14 passed, 0 failed), and on 9b95f18, beside run F4's tree and global
 route, 21.8 minutes (14 passed, 0 failed, global placement at 6 threads), and on b39b546, beside run F5's detailed
-routing on 5 cores at 4 threads, 24.2 minutes (14 passed, 0 failed). On this session's machine, on commit 8935b7e at
+routing on 5 cores at 4 threads, 24.2 minutes (14 passed, 0 failed). On the last session's machine, on commit 8935b7e at
 3 threads beside run F6's first stages, it took 13.4 minutes (14 passed, 0 failed; global placement 8.3 minutes),
-and on 9398e4d, b3022e3 and e6b6ac4, beside run F8, 13.0, 11.7 and 13.3 minutes (14 passed, 0 failed each).
+and on 9398e4d, b3022e3 and e6b6ac4, beside run F8, 13.0, 11.7 and 13.3 minutes (14 passed, 0 failed each). On
+this session's slower machine, on commit 0856b4a at 3 threads beside run R1's detailed routing, it took 30 minutes
+(14 passed, 0 failed; global placement 17 minutes).
 
 | command | result |
 |---|---|
@@ -148,7 +155,8 @@ and on 9398e4d, b3022e3 and e6b6ac4, beside run F8, 13.0, 11.7 and 13.3 minutes 
 database and reruns only when the content of its inputs changes. The thread count is pinned (`NUM_THREADS = 12`).
 Synthesis, the floorplan and global placement then repeat byte for byte. From placement on, runs F6, F7 and F8 wrote
 databases that differ in their bytes while every stage report through global route was equal line for line, and
-detailed routing took different courses (run record "Sixth full pass and the release run").
+detailed routing took different courses (run record "Sixth full pass and the release run"). The release run R1's
+stage reports equal theirs through global route, and its detailed routing took F8's course.
 
 ## Layout of the repository
 
