@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed by reading, before the RTL was written, in three passes: ordinary operation, limits with errors
-and mode changes, and the budgets. A second reading of the plan against the requirements added DR-22 to DR-24. Each
-row gives the failing case as it was found, its severity, the fix that the specification now carries, and the test
-or run that covers it. The covering runs are the testbench's ``+test=`` runs, the reference model's own tests, the
-flow's stages and the project's scripts.
+The plan was reviewed by reading, before the RTL was written, in three passes: ordinary operation, limits with
+errors and mode changes, and the budgets. A second reading of the plan against the requirements added DR-22 to
+DR-24, and a reading of the plan of release 1.1's ECO added DR-25 to DR-28. Each row gives the failing case as it was found, its
+severity, the fix that the specification now carries, and the test or run that covers it. The covering runs are the
+testbench's ``+test=`` runs, the reference model's own tests, the flow's stages and the project's scripts.
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +161,46 @@ flow's stages and the project's scripts.
      - Each reset passes its synchronizer as data, so assertion is synchronous too, and the minimum reset length
        counts the two stages.
      - bench run ``cfg_reset`` at random phases with a commit pending, signoff check ``crossings``
+   * - DR-25
+     - Both write valids rise in cycle n - 1 and the synchronized configuration reset falls at edge n. The ready
+       register of release 1.1 still rises at edge n, because its synchronous reset acts one edge later, so in
+       cycle n the domain is in reset with both readies high and the manager completes a handshake whose write
+       and response the reset then clears.
+     - serious
+     - ``axi_awready`` and ``axi_wready`` are the ready register gated by the synchronized reset, as ``axi_bvalid``
+       and ``axi_arready`` are, and the accept uses the same term.
+     - ECO level's bench run ``cfg_reset``: the reset pin is stepped over every cycle from 4 before to 3 after the
+       valids rise, and the readies are judged in every cycle against the reset modelled from the pin. It fails on
+       a copy with ungated readies.
+   * - DR-26
+     - A patch that copied only the changed registers' cones kept the 1.0 logic on the two ready ports and on the
+       70 register-write clock gates of ``dof_regs``, whose enables come from the write accept. A ``FOCUS`` write
+       whose valids rise in cycle 0 then changes ``FOCUS`` at edge 1, and a read accepted in cycle 1 returns the
+       new value where the specification gives the old one. The combinational port path also stays.
+     - serious
+     - The patch points come from a comparison of every endpoint of the 1.0 and resynthesized netlists, register
+       inputs, clock-gate enables and output ports alike, and the port buffers are reconnected before the sweep.
+     - sign-off's ``equiv`` of the ECO netlist against the resynthesized patched RTL, and the ECO level's bench on
+       its gate-level netlist (``gatesim``)
+   * - DR-27
+     - Detailed routing moves neighbouring wires and clock trunks even when they are marked fixed, and the 1.0
+       closure stage routes every signal net again. The north band's wires and both clock trunks would change,
+       against 4.0 ps of hold at FF and 0.05 mW of quarter-load margin.
+     - minor
+     - Only the touched nets are routed, in a session in which every other net is held as special wires. The new
+       ``cfg_clk`` sink and the added and removed cells are listed under the ``[frozen]`` table's exceptions, and
+       timing, skew and both power ratios are measured again on the ECO's layout.
+     - sign-off's ``frozen`` check with its figures (cells added, removed and moved, nets rerouted) and the ECO
+       level's sign-off run
+   * - DR-28
+     - The plan's Parameters section said that parameter writes are held with ``axi_awready`` low while
+       ``PENDING`` is set. A rise condition written from it would add ``~PENDING`` to the ready register, and a
+       ``COMMIT`` accepted while the core is held in reset would then stall the next parameter write.
+     - minor
+     - The Parameters section follows the specification, and the ready register's rise condition has no
+       ``PENDING`` term.
+     - ECO level's bench runs ``commit`` (parameter writes while ``PENDING`` is 1) and ``core_reset`` (``COMMIT``
+       and a refused write with the core held in reset). Both fail on a copy with the term.
 
 Status after the second full pass
 ---------------------------------
@@ -233,7 +273,7 @@ It passed sign-off with every project check passed.
   run"). Most of the gain came from the hold cells (2,077 on the final layout against 4,445) and the ``core_clk``
   trunk.
 
-Each class of issue 10 has its line in the table by class of the record "Sixth full pass and the release run" (F6b
+Each class of closure fault has its line in the table by class of the record "Sixth full pass and the release run" (F6b
 against F2), and the release run's record compares R1 with F6b: hold (no miss at any mode and corner, and the
 scan-link hold cells from 1,338 to 28 after the tree), electrical (no slew pin over, every used port buffered),
 the quarter-load ratio and the west region's density.

@@ -5,7 +5,7 @@ Twinspot-DOF is entered through four interfaces: a pixel input stream on the nor
 the south edge, an AXI4-Lite register slave on ``cfg_clk``, and the through-bus, which crosses the block from west to
 east. Every port is synchronous to ``core_clk`` except the AXI4-Lite ports (``cfg_clk``) and the three reset inputs.
 The level is ``twinspot_dof`` and its only parameter is ``LANES`` (1 or 2). Its arithmetic, tile order and timing
-are given in the plan.
+are given in the plan. This document describes release 1.1.
 
 Ports
 -----
@@ -193,10 +193,10 @@ Registers
 ---------
 
 The register file is an AXI4-Lite slave with a 12-bit byte address and 32-bit data. It holds one write and one read
-at a time. A write is accepted with ``axi_awready`` and ``axi_wready`` raised together, in a cycle in which both
-``axi_awvalid`` and ``axi_wvalid`` are high and no write response is waiting, and its response follows in the next
-cycle. A read is accepted with ``axi_arready`` when no read data is waiting, and its data follows in the next cycle.
-Every access completes, whatever the pixel streams, the parameter load or the core domain do.
+at a time. Every output of the slave is a register on ``cfg_clk``, gated only by the synchronized configuration reset,
+so no output depends combinationally on an input and every output changes only at a rising edge of ``cfg_clk``. A
+read is accepted with ``axi_arready`` when no read data is waiting, and its data follows in the next cycle. Every
+access completes, whatever the pixel streams, the parameter load or the core domain do.
 
 .. list-table::
    :header-rows: 1
@@ -246,6 +246,68 @@ set. A write of 0 to ``COMMIT``, or of 1 while ``PENDING`` is already 1, has no 
 configuration reset, alone or together with a core reset, every read of ``CONTROL`` returns ``PENDING`` as 0 until the
 next ``COMMIT`` is accepted, including the first read that the register file accepts after release.
 
+Write handshake
+---------------
+
+``axi_awready`` and ``axi_wready`` come from one register and are always equal. The register rises at the end of a
+cycle in which ``axi_awvalid`` and ``axi_wvalid`` are both high, no write response is waiting and the readies are
+low, and it falls at the next edge. The write is accepted in the cycle in which both valids and both readies are
+high, and its address, data and strobes are decoded from the ports in that cycle. The address and the data may come
+in either order, and the readies wait for the later one. ``PENDING`` does not hold the readies, so a parameter write
+while a load is pending is accepted as usual and answered with ``SLVERR``. The table follows a write whose valids
+are both high from ``cfg_clk`` cycle n, with ``axi_bready`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 14 32
+
+   * - cycle
+     - ``axi_awvalid``, ``axi_wvalid``
+     - ``axi_awready``, ``axi_wready``
+     - ``axi_bvalid``
+     - event
+   * - n
+     - 1
+     - 0
+     - 0
+     - both valids seen, no response waiting
+   * - n + 1
+     - 1
+     - 1
+     - 0
+     - write accepted, registers and ``COMMIT`` act at the edge that ends the cycle
+   * - n + 2
+     - next write or 0
+     - 0
+     - 1
+     - response offered on ``axi_bresp`` and taken
+   * - n + 3
+     - 1
+     - 0
+     - 0
+     - cycle n of the next write
+   * - n + 4
+     - 1
+     - 1
+     - 0
+     - next write accepted
+
+Writes with the valids held high are therefore accepted every third cycle while ``axi_bready`` stays high. A
+response that is held by ``axi_bready`` low holds the next write, which is accepted in the second cycle after the
+response is taken.
+
+The configuration reset clears the ready register, and the readies are also gated by the synchronized reset, because
+a register that rises at the edge where the domain enters reset is cleared only at the next edge. No write is
+accepted while the domain is in reset or in the first cycle after it, so a write whose valids are high at release is
+accepted in the second cycle after release. A write accepted in the last cycle before the domain enters reset gets
+no response.
+
+Release 1.0 drove both readies combinationally from ``axi_awvalid`` and ``axi_wvalid`` and accepted a write in the
+first cycle in which both were high. The AMBA AXI protocol specification (Clock and reset, Clock) does not allow a
+combinational path from inputs to outputs, so release 1.1 registers the readies. A write takes one cycle more from
+both valids to acceptance and to its response. Decode, response codes, the commit and ``PENDING`` rules and the read
+channel are as in release 1.0.
+
 Parameter commit
 ----------------
 
@@ -283,9 +345,12 @@ Resets
 
 Each reset is asserted asynchronously and passes a two-stage synchronizer of its own domain, which assertion and
 release both cross, so every register of a domain enters and leaves reset on one clock edge. A reset must be held low
-for at least 3 cycles of its domain's clock with that clock running. The domain is in reset from at most 3 edges
-after the pin falls until 2 or 3 edges after it rises. While a domain is in reset its ready outputs and valid outputs
-are low, so no transfer is accepted or offered.
+for at least 3 cycles of its domain's clock with that clock running. The first stage takes the pin at a rising edge
+of the domain's clock and the second passes it on at the next, so the domain enters reset at the second rising edge
+after the pin falls and leaves it at the second rising edge after the pin rises. A pin change less than 0.1 ns
+before or after an edge may be taken by that edge or by the next one, which moves the domain's change one edge
+earlier or later. While a domain is in reset its ready outputs and valid outputs are low, so no transfer is accepted
+or offered.
 
 .. list-table::
    :header-rows: 1

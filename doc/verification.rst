@@ -55,31 +55,140 @@ reset can still be high over arbitrary state.
 All 12 runs also pass with ``LANES = 1`` (a copy of the RTL with the parameter's default changed), where the
 sustained figure is 1,024 cycles per tile.
 
-Mutants
--------
+Release 1.1 testbench
+~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's mutant check catches 27 of 30 mutants drawn over all modules and 19 of 20 in control logic. Four
-mutants survive. For each, the change was rebuilt by hand and every output port was logged in every cycle of the 12
-runs, valid or not, and the logs equal those of the design. That is evidence from these runs and not a proof.
+The ECO level ``twinspot_dof_eco1`` runs the same 12 runs on copies of the RTL and the testbench with the ECO's
+patches applied (``make eco-sources``). The patched testbench checks the write readies in every cycle against a
+model built from the valids, the write response and the reset pin, with the synchronizer latency of the interface
+document (section Resets), and it fails any AXI output that changes other than at a rising edge of ``cfg_clk``. Run
+``registers`` adds writes with the address one to three cycles before the data, one to three cycles after it and
+together with it, and trains of eight back-to-back writes with ``axi_bready`` held high and held low for one and
+for four cycles after each accept. Run ``cfg_reset`` adds writes whose valids rise from two cycles before to two
+cycles after the release, and a sweep of the reset pin over every cycle from four before to three after the valids
+rise, so that the domain enters reset in each cycle of the handshake. The existing runs on parameter writes while
+``PENDING`` is 1 (``commit``) and on ``COMMIT`` with the core held in reset (``core_reset``) cover DR-28.
+
+All 12 runs pass on the patched RTL in 7.5 s of simulation with ``FIGURE tile_cycles`` at 512, and they reach 100%
+of its 514 lines and 159 branches. The check of the AXI outputs alone, added to the 1.0 testbench, fails all 12 runs
+on the 1.0 RTL with ``BENCH FAIL at 26250: AXI outputs changed 0.625 ns after a rising edge of cfg_clk``. Copies of
+the patched RTL with ungated readies, with a ``PENDING`` term in the rise condition and without the ``write_ready``
+term fail runs ``cfg_reset``, ``commit`` and ``core_reset``, and every run, in that order.
+
+Power testbench
+~~~~~~~~~~~~~~~
+
+A second testbench, ``tb/twinspot_dof_power_tb.sv``, checks the gate cycles and bank enables that the plan gives
+(sections Clock gating and Memories) at ``LANES = 2``. A departure from them costs power and changes no output port.
+The sign-off configuration lists it as an extra bench, so it counts for coverage and mutants but not at a release.
+
+The mutant check simulates a flattened netlist in which only cells and macros keep their instances, and the main
+testbench may not reach inside the design. A probe module is therefore bound to every ``ICGx1_ASAP7_75t_L`` and
+every ``fakeram_256x128``. Each probe takes its instance name from ``%m``, which reads the same in the RTL and in the
+flattened netlist, and records in a package the ``core_clk`` edge of every rising edge of its gated clock, or of
+every bank clock edge with its write enable. The testbench reads the package once the tiles have drained, and fails
+if a named gate or bank was never seen. A variant that read ``dut.u_transpose.bank_enable`` passed the design check,
+but the mutant check could not build it (``Can't find definition of 'u_transpose' in dotted scope/variable:
+'dut.u_transpose'``). Parameters stay at their reset set and pixel data are random, because no checked rule depends
+on them. Output beats are counted and their framing is checked, but their data are not.
+
+Each run checks that:
+
+* every gate of the plan's table of gate cycles is open in exactly the cycles given, computed from the transfer
+  cycle of every input beat,
+* every bank is written 128 times for each tile of its pair, each in the cycle of its bank stage, and enabled for 128
+  reads for each such tile in the same cycles as the other bank of its pair, and is never clocked without
+  ``ce_in``,
+* all 158 clock gates of the block are closed in every idle window, which starts 60 cycles after the last output
+  beat and lasts 200 cycles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 18 82
 
-   * - mutant
-     - why no port changes
+   * - run
+     - what it does
+   * - ``spaced``
+     - an idle window after reset, a single tile of each parity with an idle window after each, two tiles back to
+       back and a last idle window, then an 8-cycle core reset in which every gate of the core domain must open at
+       every edge from the fourth after the pin falls to the first after it rises
+   * - ``stalls``, seed 1
+     - four tiles back to back with a gap before 10% of the beats and ``pix_out_ready`` high in 60% of the cycles,
+       then an idle window
+
+Each run takes about 0.1 s in Verilator and passes on the 1.0 RTL. Every check was seen to fail on a broken copy of
+the RTL: bank column parity inverted, extra enables on the high half of the write data and on the reversal SRAMs'
+read and write clocks, a bank whose ``ce_in`` rises only for writes, and a renamed gate.
+
+Mutants
+-------
+
+In the release run's sign-off (run R1), the mutant check caught 27 of 30 mutants drawn over all modules and 19 of 20
+in control logic, and proved one more of each equivalent. Four mutants survived the 12 runs of the main testbench.
+For each, the change was rebuilt by hand and every output port was logged in every cycle of the 12 runs, valid or
+not, and the logs equal those of the design. That is evidence from these runs and not a proof.
+
+None of the four changes a port, but each departs from the plan's gate cycles or bank enables. Each was applied by
+hand to a copy of the RTL, and both runs of the power testbench fail on the copy. The table gives the first line
+that run ``spaced`` prints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 28 46
+
+   * - mutant in run R1
+     - change in the copy
+     - first failing line
    * - ``dof_transpose``, bank 2 enable stuck at 1
-     - Bank 2 is read in every cycle. Its writes follow the unchanged write enable, so its contents are the same,
-       and the column lanes take bank data only in the cycle after a real read, whose address is unchanged.
-   * - ``dof_clock_gate``, reset input inverted
-     - It reaches only the coefficient unit's region gate. Outside reset that gate stays open, but the unit's
-       valid flops then shift zeros, and the data registers that it holds are restarted at the first beat of every
-       tile.
-   * - ``dof_row_lane`` lane 0, core-column qualifier stuck at 1
-     - It also loads the low half of the bank write data for columns 24 to 31, which is reloaded before every
-       bank write.
-   * - ``dof_row_lane`` lane 1, column comparison inverted
-     - It drives outputs that lane 1 leaves unconnected, and only keeps the lane's region gate open one more cycle.
+     - ``bank_enable`` taken from its flops ORed with ``4'b0100``
+     - ``bank 2 enabled for 4005 reads, expected 256``
+   * - ``dof_clock_gate``, reset input inverted in the coefficient unit's region gate
+     - ``.reset_n (~core_reset_n)`` on ``u_coef.u_region_gate``
+     - ``u_coef.u_region_gate.u_icg open in 2204 cycles that no rule allows, first at edge 20``
+   * - ``dof_row_lane`` lane 0, core-column qualifier stuck at 1 in ``result_low``
+     - ``o_valid & (o_core | (LANE == 0))``
+     - ``u_transpose.u_low_gate.u_icg open in 512 cycles that no rule allows, first at edge 322, cycle N + 11 of
+       beat (0, 31) of tile 0``
+   * - ``dof_row_lane`` lane 1, ``o_column >= 5'd8`` inverted
+     - ``(o_column >= 5'd8) ^ (LANE == 1)``
+     - ``lane_1.u_row_lane_1.u_region_gate.u_icg closed in 3 cycles that need it, first at edge 825, cycle N + 34
+       of beat (15, 31) of tile 0``
+
+The first mutant keeps bank 2 and the transpose region clocked in every cycle, idle included. The second keeps the
+coefficient unit's region gate open outside reset and closes it in reset, so the run also reports it shut in the
+core reset. The third loads the low half of the bank write data for columns 31 down to 24 as well, 8 extra loads
+for each row pair. The fourth was earlier taken to hold lane 1's region gate open one cycle longer. It does the
+opposite: lane 1's result flags never rise, so at the end of each tile the gate closes after cycle N + 33 of row pair
+15 instead of N + 34.
+
+With the power testbench added as an extra bench, the command ::
+
+   signoff run signoff/twinspot_dof.toml --only design,bench,coverage,mutants -j 4
+
+gave the figures below, with the release run's beside them. It drew the same mutants as run R1, and run
+``stalls`` of the power testbench caught all four former survivors. By the main testbench alone the mutant figures
+are those of run R1, and that is what binds at a release. The four checks passed and took 35, 144, 144 and 301 s,
+5 min 6 s in all with four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - run R1
+     - with the power testbench
+   * - mutants over all modules
+     - 27 of 30, 1 equivalent
+     - 30 of 30, 1 equivalent
+   * - mutants in control logic
+     - 19 of 20, 1 equivalent
+     - 20 of 20, 1 equivalent
+   * - survivors
+     - 4
+     - 0
+   * - coverage, lines and branches
+     - 509 of 509, 157 of 157
+     - 509 of 509, 157 of 157
 
 The project's own checks
 ------------------------
@@ -127,9 +236,12 @@ simulation tests shift only, not capture.
 Known weaknesses
 ----------------
 
-* ``axi_awready`` and ``axi_wready`` depend combinationally on ``axi_awvalid`` and ``axi_wvalid``, which AXI allows.
-  The path from those inputs to those outputs has about 0.47 ns of the 2.5 ns period once both 1.0 ns budgets are
-  taken.
+* In release 1.0, ``axi_awready`` and ``axi_wready`` depend combinationally on ``axi_awvalid`` and ``axi_wvalid``.
+  This list said that AXI allows it, which is wrong: the AMBA AXI protocol specification (section "Clock and reset",
+  "Clock") allows no combinational path from inputs to outputs. Release 1.1 drives both readies from one register
+  on ``cfg_clk``, gated by the synchronized configuration reset, so a write is accepted one cycle later. The ECO
+  level's testbench fails any AXI output that changes away from a rising edge of ``cfg_clk``, and every run of it
+  fails on the 1.0 RTL.
 * The clock gate of through-bus stage 1 is enabled directly by ``through_in_valid``, and the input beat gate of
   ``dof_input`` by ``pix_in_valid``, so those gate enables come from ports rather than registers.
 * The K term of each recursion is the worst path at placement, with 7.7 ps of setup margin before the clock tree.

@@ -82,3 +82,10 @@ to_ns = "full_end_ns"
 module = "dof_output"
 text = ["round_state = sum[10] ? 10'd1023 : sum[9:0];"]
 reason = "the state never exceeds 4092, so (y + 2) >> 2 never exceeds 1023 and the output saturation cannot act"
+
+# clock-gate and bank enable cycles, seen by probes bound to the gate cells and bank macros
+[[extra_bench]]
+top = "twinspot_dof_power_tb"
+files = ["tb/twinspot_dof_power_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=spaced", "+test=stalls +seed=1"]
