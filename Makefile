@@ -201,3 +201,5 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.gds flow/layout_image.py
 
 include flow/checks.mk
 include flow/handoff.mk
+include flow/eco_sources.mk
+include flow/eco1.mk

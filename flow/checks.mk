@@ -57,10 +57,22 @@ scan-shift-faults: $(BUILD)/3_1_global.odb
 	$(PYTHON) tests/checks/scan_shift_faults.py --netlist $(BUILD)/scan_shift_faults/3_1_global.v \
 	  --work $(BUILD)/scan_shift_faults
 
+# ECO 1: lock and function checks, which need only the sources
+ECO_BUILD ?= build/twinspot_dof_eco1
+ECO_SIGNOFF := signoff run signoff/$(DESIGN)_eco1.toml
+
+.PHONY: lock-eco1 function-eco1
+
+lock-eco1:
+	$(ECO_SIGNOFF) --only lock --out build/signoff/lock_eco1
+
+function-eco1: eco-sources
+	$(ECO_SIGNOFF) --only design,bench,mutants,coverage --out build/signoff/function_eco1 -j 4
+
 # continuous integration, each step's verdict counted on the last line
-CI_STEPS := model-test cases-check function synth reset-xcheck:synth reset-xcheck-faults:synth ci-place:synth \
-  scan-shift-faults:ci-place place:ci-place early:place check-floorplan:place report-placement:place \
-  scan-shift:place placement-faults:place
+CI_STEPS := model-test cases-check function lock-eco1 eco-sources function-eco1:eco-sources synth \
+  reset-xcheck:synth reset-xcheck-faults:synth ci-place:synth scan-shift-faults:ci-place place:ci-place early:place \
+  check-floorplan:place report-placement:place scan-shift:place placement-faults:place
 CI_MADE := synth=$(BUILD)/1_synth.v ci-place=$(BUILD)/3_1_global.odb place=$(BUILD)/3_place.odb
 
 ci:
@@ -89,5 +101,22 @@ power-groups-final: $(BUILD)/6_final.odb $(VIEW_FILES)
 	$(OPENROAD) -python scripts/inter_stage_nets.py $(BUILD)/6_final.odb $(BUILD)/6_final.spef \
 	  > $(BUILD)/reports/inter_stage_nets.txt
 
+# the same checks on the ECO's final layout, with the patched bench for the power runs
+.PHONY: scan-shift-eco1 reset-xcheck-eco1 report-eco1 power-ratios-eco1
+
+scan-shift-eco1: $(ECO_BUILD)/6_final.odb
+	$(PYTHON) scripts/scan_shift/run.py --netlist $(ECO_BUILD)/6_final.v --work $(ECO_BUILD)/scan_shift_final
+
+reset-xcheck-eco1: $(ECO_BUILD)/6_final.odb
+	$(PYTHON) scripts/reset_xcheck/run.py --netlist $(ECO_BUILD)/6_final.v --work $(ECO_BUILD)/reset_xcheck_final
+
+report-eco1: $(ECO_BUILD)/6_final.odb
+	ODB=$< REGIONS=$(ECO_BUILD)/regions.tcl $(OPENROAD) scripts/report_placement.tcl
+
+power-ratios-eco1: $(ECO_BUILD)/6_final.odb $(VIEW_FILES)
+	$(PYTHON) scripts/power_ratios.py --design eco/design.json --netlist $(ECO_BUILD)/6_final.v \
+	  --spef $(ECO_BUILD)/6_final.spef --work $(ECO_BUILD)/power_final
+
+# both levels: 1.0 to GDS, ECO 1 on its database, each level's sign-off run and the checks above
 signoff:
 	scripts/signoff.sh

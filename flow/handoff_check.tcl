@@ -72,6 +72,38 @@ switch $view {
     puts "handoff check: $model: [dict size $ports] ports of the netlist, each with its direction"
   }
 
+  registered {
+    set model $handoff/${design}_$corner.lib
+    read_liberty $model
+    set clock $::env(CLOCK)
+    set cell [lindex [get_lib_cells -quiet ${design}_$corner/$design] 0]
+    if {$cell eq ""} {
+      fail $model "no cell $design in library ${design}_$corner"
+    }
+    foreach port $::env(PORTS) {
+      set arcs 0
+      foreach arc_set [$cell timing_arc_sets] {
+        if {[[$arc_set to] name] ne $port} {
+          continue
+        }
+        set from [[$arc_set from] name]
+        if {$from ne $clock || [$arc_set role] ne "Reg Clk to Q"} {
+          fail $model "$port has a [$arc_set role] arc from $from"
+        }
+        foreach arc [$arc_set timing_arcs] {
+          if {[$arc from_edge_name] ne "rise"} {
+            fail $model "$port has a [$arc from_edge_name]-edge arc from $clock"
+          }
+        }
+        incr arcs
+      }
+      if {!$arcs} {
+        fail $model "$port has no arc"
+      }
+    }
+    puts "handoff check: $model: [join $::env(PORTS) {, }] are timed from the rising edge of $clock alone"
+  }
+
   sdc {
     set mode $::env(MODE)
     set sdc $handoff/${design}_$mode.sdc

@@ -1,12 +1,16 @@
 #!/bin/bash
-# make signoff: the layout rebuilt to GDS, the sign-off tool's whole run, then the project's own checks on the final
-# layout. Each step gets a verdict: passed, open (it failed, and signoff/pending lists it under its key) or FAILED.
-# The last line counts them; the exit status is 0 only with no FAILED step.
+# make signoff: release 1.0 rebuilt to GDS and ECO 1 made on its final database, the sign-off tool's whole run at
+# each level, then the project's own checks on both final layouts. Each step gets a verdict: passed, open (it
+# failed, and signoff/pending lists it under its key) or FAILED. The last line counts them; the exit status is 0
+# only with no FAILED step.
 set -u
 mkdir -p build/signoff_steps
 passed=0
 open=0
 failed=0
+
+base=build/twinspot_dof
+eco=build/twinspot_dof_eco1
 
 listed() {
     grep -q -E "^$1[[:space:]]" signoff/pending
@@ -28,63 +32,110 @@ record() {
     fi
 }
 
-# The layout: without it the checks below cannot run, and each of them fails.
+# A level's own checks, one after another: each line of the list gives the target, its key in signoff/pending
+# and its exit status. The makes take the final layouts as made (-o), so that two makes never update the same
+# stage stamps at once.
+own_checks() {
+    local list=$1 made=$2
+    shift 2
+    for step in "$@"; do
+        target=${step%%:*}
+        make $made "$target" > "build/signoff_steps/$target.log" 2>&1
+        echo "$target ${step##*:} $?" >> "$list"
+    done
+}
+
+# a check that left no line did not run, and fails
+record_own_checks() {
+    local list=$1
+    shift
+    for step in "$@"; do
+        line=$(grep -E "^$step " "$list")
+        if [ -z "$line" ]; then
+            echo "signoff: $step did not run" > "build/signoff_steps/$step.log"
+            record "$step" "" 1
+        else
+            read -r target key status <<< "$line"
+            record "$target" "$key" "$status"
+        fi
+    done
+}
+
+# SIGNOFF OPEN (every failure on the pending list) and SIGNOFF PASS exit 0. RECORD=1 writes the run's figures to
+# runs/signoff.csv under the configuration's name, which the record check compares later runs against. A run
+# without its layout is not recorded.
+signoff_run() {
+    local step=$1 configuration=$2 layout_status=$3
+    local record_flag=""
+    if [ -n "${RECORD:-}" ] && [ "$layout_status" -eq 0 ]; then
+        record_flag="--record"
+    fi
+    signoff run "$configuration" -j 4 $record_flag > "build/signoff_steps/$step.log" 2>&1
+    local status=$?
+    local verdict
+    verdict=$(tail -n 1 "build/signoff_steps/$step.log")
+    echo "signoff: $step: the sign-off tool says: $verdict"
+    if [ "$status" -eq 0 ] && [[ "$verdict" == "SIGNOFF PASS"* ]]; then
+        record "$step" "" 0
+    elif [ "$status" -eq 0 ] && [[ "$verdict" == "SIGNOFF OPEN"* ]]; then
+        echo "signoff: $step open (every failed check is on the pending list)"
+        open=$((open + 1))
+    else
+        record "$step" "" 1
+    fi
+}
+
+base_checks=(scan-shift-final:scan_shift_final reset-xcheck-final:reset_xcheck_final
+    report-final:layout_figures_final power-ratios-final:power_ratios_routed)
+eco_checks=(scan-shift-eco1:scan_shift_eco1 reset-xcheck-eco1:reset_xcheck_eco1
+    report-eco1:layout_figures_eco1 power-ratios-eco1:power_ratios_eco1)
+base_made="-o $base/6_final.odb -o $base/6_final.gds -o $base/1_synth.v"
+eco_made="$base_made -o $eco/6_final.odb -o $eco/6_final.gds"
+
+# The 1.0 layout: without it nothing below can be built, and each step fails.
 make gds > build/signoff_steps/gds.log 2>&1
 gds_status=$?
 record gds "" $gds_status
 
-# The project's checks run beside the sign-off tool, one after another.
-own_checks() {
-    for step in scan-shift-final:scan_shift_final reset-xcheck-final:reset_xcheck_final \
-        report-final:layout_figures_final power-ratios-final:power_ratios_routed; do
-        target=${step%%:*}
-        make "$target" > "build/signoff_steps/$target.log" 2>&1
-        echo "$target ${step##*:} $?" >> build/signoff_steps/own_checks.txt
-    done
-}
-# Without the layout, the project's checks are not started: their make targets would build the failed stages again.
-rm -f build/signoff_steps/own_checks.txt
-touch build/signoff_steps/own_checks.txt
+# Without their layout, the project's checks and the ECO are not started: their make targets would build the
+# failed stages again.
+rm -f build/signoff_steps/own_checks.txt build/signoff_steps/own_checks_eco1.txt build/signoff_steps/eco1-gds.status
+touch build/signoff_steps/own_checks.txt build/signoff_steps/own_checks_eco1.txt
+base_background=""
+eco_background=""
 if [ "$gds_status" -eq 0 ]; then
-    own_checks &
-    background=$!
+    own_checks build/signoff_steps/own_checks.txt "$base_made" "${base_checks[@]}" &
+    base_background=$!
+    { make $base_made eco1-gds > build/signoff_steps/eco1-gds.log 2>&1
+      echo $? > build/signoff_steps/eco1-gds.status; } &
+    eco_background=$!
 else
-    background=""
+    echo "eco1-gds was not started: the 1.0 layout failed" > build/signoff_steps/eco1-gds.log
 fi
 
-# The sign-off tool. SIGNOFF OPEN (every failure on the pending list) and SIGNOFF PASS exit 0. RECORD=1 writes the
-# run's figures to runs/signoff.csv, which the record check compares later runs against; a run without the layout
-# is not recorded.
-record_flag=""
-if [ -n "${RECORD:-}" ] && [ "$gds_status" -eq 0 ]; then
-    record_flag="--record"
+# 1.0 sign-off, beside the ECO and the 1.0 checks
+signoff_run signoff-run signoff/twinspot_dof.toml "$gds_status"
+
+if [ -n "$eco_background" ]; then
+    wait "$eco_background"
 fi
-signoff run signoff/twinspot_dof.toml -j 4 $record_flag > build/signoff_steps/signoff-run.log 2>&1
-status=$?
-verdict=$(tail -n 1 build/signoff_steps/signoff-run.log)
-echo "signoff: the sign-off tool says: $verdict"
-if [ "$status" -eq 0 ] && [[ "$verdict" == "SIGNOFF PASS"* ]]; then
-    record signoff-run "" 0
-elif [ "$status" -eq 0 ] && [[ "$verdict" == "SIGNOFF OPEN"* ]]; then
-    echo "signoff: signoff-run open (every failed check is on the pending list)"
-    open=$((open + 1))
-else
-    record signoff-run "" 1
+eco_status=$(cat build/signoff_steps/eco1-gds.status 2> /dev/null || echo 1)
+record eco1-gds "" "$eco_status"
+
+eco_checks_background=""
+if [ "$eco_status" -eq 0 ]; then
+    own_checks build/signoff_steps/own_checks_eco1.txt "$eco_made" "${eco_checks[@]}" &
+    eco_checks_background=$!
 fi
 
-if [ -n "$background" ]; then
+# ECO 1 sign-off, beside the checks of both layouts
+signoff_run signoff-run-eco1 signoff/twinspot_dof_eco1.toml "$eco_status"
+
+for background in $base_background $eco_checks_background; do
     wait "$background"
-fi
-for step in scan-shift-final reset-xcheck-final report-final power-ratios-final; do
-    line=$(grep -E "^$step " build/signoff_steps/own_checks.txt)
-    if [ -z "$line" ]; then
-        echo "signoff: $step did not run" > "build/signoff_steps/$step.log"
-        record "$step" "" 1
-    else
-        read -r target key status <<< "$line"
-        record "$target" "$key" "$status"
-    fi
 done
+record_own_checks build/signoff_steps/own_checks.txt "${base_checks[@]%%:*}"
+record_own_checks build/signoff_steps/own_checks_eco1.txt "${eco_checks[@]%%:*}"
 
 echo "$passed passed, $open open, $failed failed"
 [ "$failed" -eq 0 ]

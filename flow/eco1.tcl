@@ -1,0 +1,369 @@
+# ECO 1 on the release 1.0 database: the patch that scripts/eco_patch.py wrote is applied, the dead 1.0 gates are
+# swept, and the new cells are legalized next to their pins with every other cell locked. The touched nets lose
+# their wires and are routed later with every other net held (flow/eco1_route.tcl).
+source flow/lib.tcl
+source flow/twinspot_dof/setup.tcl
+set eco $::env(ECO_BUILD)
+
+load_stage $build/6_final.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# patch procedures
+set touched [dict create]
+set lost_loads {}
+set added_cells {}
+
+proc touch {net} {
+  dict set ::touched [$net getName] 1
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "eco: [$inst getName] has no output"
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc net_driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The logic behind an input port starts after its port buffers (the input buffer, and hold buffers before it).
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "eco: no port $name"
+  }
+  set net [$bterm getNet]
+  while {1} {
+    set loads [net_loads $net]
+    if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match input* [$inst getName]] && ![string match hold* [$inst getName]]} {
+      break
+    }
+    set net [[output_iterm $inst] getNet]
+  }
+  return $net
+}
+
+# The database keeps the brackets of the synthesized names escaped.
+proc find_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
+proc patch_net {reference} {
+  set block [ord::get_db_block]
+  lassign $reference kind name pin
+  switch $kind {
+    port {
+      return [port_net $name]
+    }
+    pin {
+      set inst [find_inst $name]
+      if {$inst eq "NULL"} {
+        error "eco: the patch reuses $name/$pin, which the database lacks"
+      }
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL"} {
+        error "eco: $name/$pin is not connected"
+      }
+      return $net
+    }
+    new {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+      }
+      return $net
+    }
+  }
+  error "eco: unknown net reference $reference"
+}
+
+proc connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: [$inst getName] has no pin $pin"
+  }
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $iterm disconnect
+    lappend ::lost_loads [$old getName]
+    touch $old
+  }
+  $iterm connect $net
+  touch $net
+}
+
+proc new_cell {name master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no cell $master_name"
+  }
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  if {$inst eq "NULL"} {
+    error "eco: could not create $name"
+  }
+  lappend ::added_cells $inst
+  return $inst
+}
+
+proc eco_gate {name master connections} {
+  set inst [new_cell $name $master]
+  dict for {pin reference} $connections {
+    connect $inst $pin [patch_net $reference]
+  }
+}
+
+# A new flop takes the scan twin of its synthesized cell, the clock and scan enable of a flop of its unit that
+# shares its clock, and its place in that flop's chain, just ahead of it.
+proc eco_flop {name master outputs connections neighbour} {
+  set block [ord::get_db_block]
+  if {![regexp {^DFFHQN(x\d)_ASAP7_75t_(\w+)$} $master -> size vt]} {
+    error "eco: no scan twin for $master"
+  }
+  set inst [new_cell $name SDFH${size}_ASAP7_75t_$vt]
+  set next [find_inst $neighbour]
+  if {$next eq "NULL"} {
+    error "eco: no flop $neighbour"
+  }
+  dict for {pin net_name} $outputs {
+    connect $inst $pin [patch_net [list new $net_name]]
+  }
+  dict for {pin reference} $connections {
+    if {$pin eq "CLK"} {
+      connect $inst CLK [[$next findITerm CLK] getNet]
+    } else {
+      connect $inst $pin [patch_net $reference]
+    }
+  }
+  connect $inst SE [[$next findITerm SE] getNet]
+  connect $inst SI [[$next findITerm SI] getNet]
+  connect $next SI [[$inst findITerm QN] getNet]
+}
+
+proc eco_endpoint {name pin reference} {
+  set inst [find_inst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no endpoint $name"
+  }
+  connect $inst $pin [patch_net $reference]
+}
+
+# An output port keeps its port buffer, whose input moves to the patch.
+proc eco_output {name reference} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set driver [net_driver_iterm [$bterm getNet]]
+  if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+    error "eco: port $name has no output buffer"
+  }
+  connect [$driver getInst] A [patch_net $reference]
+}
+
+# placement of every cell, fill and taps included
+proc placement_snapshot_all {} {
+  set snapshot {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    lassign [$inst getLocation] x y
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] $x $y]
+  }
+  return $snapshot
+}
+
+# patch
+set before [placement_snapshot_all]
+source $::env(PATCH)
+puts "eco: [llength $added_cells] cells added by the patch"
+
+# sweep: a gate whose output no longer has a load goes, and its inputs are looked at in turn
+set removed {}
+while {[llength $lost_loads]} {
+  set net [$block findNet [lindex $lost_loads 0]]
+  set lost_loads [lrange $lost_loads 1 end]
+  if {$net eq "NULL" || [llength [net_loads $net]] || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver [net_driver_iterm $net]
+  if {$driver eq "NULL"} {
+    dict unset touched [$net getName]
+    odb::dbNet_destroy $net
+    continue
+  }
+  set inst [$driver getInst]
+  if {[is_flop $inst] || [is_macro $inst] || [regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set input [$iterm getNet]
+    if {[$iterm isInputSignal] && $input ne "NULL"} {
+      lappend lost_loads [$input getName]
+      touch $input
+    }
+  }
+  lappend removed [list [$inst getName] [[$inst getMaster] getName]]
+  dict unset touched [$net getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+puts "eco: [llength $removed] cells swept"
+
+# The new cells start at the mean place of the pins that they connect to, found over a few passes because some of
+# them connect only to each other.
+set core [$block getCoreArea]
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $added_cells {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set peer [$other getInst]
+        if {$peer eq $inst || (![$peer isPlaced] && $pass == 0)} {
+          continue
+        }
+        if {[$peer getPlacementStatus] eq "NONE"} {
+          continue
+        }
+        lassign [$other getAvgXY] found x y
+        if {$found} {
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {[llength $xs]} {
+      set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+      set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+      $inst setLocation [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}] \
+        [expr {max([$core yMin], min($y, [$core yMax] - [[$inst getMaster] getHeight]))}]
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# Fill and decap cells near the new cells give way to them, and every other cell is locked while they are legalized.
+set margin [dbu 3.0]
+set window {}
+foreach inst $added_cells {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    error "eco: [$inst getName] has no connected neighbour to place it by"
+  }
+  lassign [$inst getLocation] x y
+  if {![llength $window]} {
+    set window [list $x $y $x $y]
+  }
+  lassign $window x0 y0 x1 y1
+  set window [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+}
+lassign $window x0 y0 x1 y1
+set x0 [expr {$x0 - $margin}]
+set y0 [expr {$y0 - $margin}]
+set x1 [expr {$x1 + $margin}]
+set y1 [expr {$y1 + $margin}]
+set cleared_fill 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+    odb::dbInst_destroy $inst
+    incr cleared_fill
+  }
+}
+puts "eco: window [microns $x0] [microns $y0] [microns $x1] [microns $y1] um, $cleared_fill fill cells cleared"
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+filler_placement -prefix ECO1_FILL_ $fill_cells
+global_connect
+
+# figures of the change
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master x y
+    lassign [$inst getLocation] nx ny
+    if {$nx != $x || $ny != $y} {
+      incr moved
+    }
+  }
+}
+puts "eco: $moved cells of the 1.0 database moved"
+
+# wires of the touched nets
+set channel [open $eco/touched_nets.txt w]
+set cleared 0
+set count 0
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  puts $channel $name
+  incr count
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+close $channel
+puts "eco: $count touched nets, wires cleared on $cleared"
+
+set channel [open $eco/cells.txt w]
+foreach inst $added_cells {
+  puts $channel "added [$inst getName] [[$inst getMaster] getName]"
+}
+foreach entry $removed {
+  puts $channel "removed [join $entry]"
+}
+close $channel
+
+write_db $eco/6_1_patched.odb
+write_def $eco/6_1_patched.def
