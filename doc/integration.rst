@@ -165,9 +165,15 @@ The scan ports shift only in ``shift``. In ``func`` the chain ends keep their SI
 period of their clock on each side. ``scan_en`` and the reset pins have an input delay of 0 ps, and ``func`` holds
 ``scan_en`` at 0.
 
-``axi_awready`` and ``axi_wready`` depend combinationally on ``axi_awvalid`` and ``axi_wvalid``, as AXI allows. That
-path crosses the block within one ``cfg_clk`` period and carries both 1,000 ps budgets. The other outputs are driven
-from registers.
+In release 1.1 every AXI output is driven from a register on ``cfg_clk``, so each output carries a clock-to-output
+arc in the timing models and no path runs from an input of the block to an output. ``axi_awready`` and
+``axi_wready`` come from one flop and are always equal. The register rises at the end of a cycle in which both
+``axi_awvalid`` and ``axi_wvalid`` are high, no write response is waiting and the readies are low, and the write is
+accepted in the next cycle with both readies high. A write therefore takes two ``cfg_clk`` cycles from both valids
+to the handshake and a third to its response, one cycle more than in release 1.0, and back-to-back writes with
+``axi_bready`` high are accepted every third cycle. The interface document gives the handshake cycle by cycle
+(section Write handshake). In release 1.0 the two readies depended combinationally on the two valids, which the
+AMBA AXI protocol specification does not allow (section "Clock and reset", "Clock").
 
 Resets
 ------
@@ -217,7 +223,9 @@ pending, with ``PENDING`` reading 1, and is loaded 4 ``core_clk`` cycles after r
 accepting accesses during a core reset.
 
 While the configuration domain is in reset, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
-``axi_rvalid`` are low, so no access is accepted and an access in progress is lost. A load that was pending is
+``axi_rvalid`` are low, so no access is accepted and an access in progress is lost. In release 1.1 no write is
+accepted in the first ``cfg_clk`` cycle after the domain leaves reset either, because the ready register starts
+cleared. A load that was pending is
 either dropped or already done, so the active copy holds one complete set and tiles go on with it. After release
 every read of ``CONTROL`` returns ``PENDING`` as 0, the first accepted read included, until the next ``COMMIT`` is
 accepted. The four-phase parameter handshake returns to idle from either side, because a core reset clears the

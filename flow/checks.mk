@@ -57,20 +57,18 @@ scan-shift-faults: $(BUILD)/3_1_global.odb
 	$(PYTHON) tests/checks/scan_shift_faults.py --netlist $(BUILD)/scan_shift_faults/3_1_global.v \
 	  --work $(BUILD)/scan_shift_faults
 
-# ECO 1: lock and function checks, which need only the sources
+# ECO 1: function checks, which need only the sources
 ECO_BUILD ?= build/twinspot_dof_eco1
 ECO_SIGNOFF := signoff run signoff/$(DESIGN)_eco1.toml
 
-.PHONY: lock-eco1 function-eco1
+.PHONY: function-eco1
 
-lock-eco1:
-	$(ECO_SIGNOFF) --only lock --out build/signoff/lock_eco1
-
+# The lock check is not applicable where the locked limits are absent, so it runs with checks that judge something.
 function-eco1: eco-sources
-	$(ECO_SIGNOFF) --only design,bench,mutants,coverage --out build/signoff/function_eco1 -j 4
+	$(ECO_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function_eco1 -j 4
 
 # continuous integration, each step's verdict counted on the last line
-CI_STEPS := model-test cases-check function lock-eco1 eco-sources function-eco1:eco-sources synth \
+CI_STEPS := model-test cases-check function eco-sources function-eco1:eco-sources synth \
   reset-xcheck:synth reset-xcheck-faults:synth ci-place:synth scan-shift-faults:ci-place place:ci-place early:place \
   check-floorplan:place report-placement:place scan-shift:place placement-faults:place
 CI_MADE := synth=$(BUILD)/1_synth.v ci-place=$(BUILD)/3_1_global.odb place=$(BUILD)/3_place.odb

@@ -43,7 +43,8 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/stamps/eco
 	$(call eco_run,ECO_BUILD=$(ECO_BUILD) openroad -python -no_splash -exit flow/eco1_route.py,6_2_route)
 	@grep "^eco route:" $(ECO_BUILD)/logs/6_2_route.out
 	$(call eco_run,$(PYTHON) scripts/def_splice.py --base $(ECO_BUILD)/6_1_patched.def \
-	  --routed $(ECO_BUILD)/6_2_routed.def --nets $(ECO_BUILD)/touched_nets.txt --out $(ECO_BUILD)/6_2_spliced.def,6_2_splice)
+	  --routed $(ECO_BUILD)/6_2_routed.def --nets $(ECO_BUILD)/touched_nets.txt $(ECO_BUILD)/released_nets.txt \
+	  --out $(ECO_BUILD)/6_2_spliced.def,6_2_splice)
 	cp $(BUILD)/regions.tcl $(ECO_BUILD)/regions.tcl
 	$(call eco_run,ECO_BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/logs/6_final.log flow/eco1_finish.tcl,6_final)
 	@cat $(ECO_BUILD)/reports/6_final.txt

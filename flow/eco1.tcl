@@ -1,10 +1,17 @@
 # ECO 1 on the release 1.0 database: the patch that scripts/eco_patch.py wrote is applied, the dead 1.0 gates are
 # swept, and the new cells are legalized next to their pins with every other cell locked. The touched nets lose
-# their wires and are routed later with every other net held (flow/eco1_route.tcl).
+# their wires and are routed later with every other net held (flow/eco1_route.py).
 source flow/lib.tcl
 source flow/twinspot_dof/setup.tcl
+source flow/twinspot_dof/clock.tcl
 set eco $::env(ECO_BUILD)
 
+# hold repair of the patch's flop inputs
+set eco_hold_cell HB4xp67_ASAP7_75t_R
+set eco_hold_margin_ps 15.0
+
+# port delays follow the tree
+set ::clock_tree_built 1
 load_stage $build/6_final.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -14,6 +21,8 @@ set_propagated_clock [all_clocks]
 set touched [dict create]
 set lost_loads {}
 set added_cells {}
+set flop_neighbours {}
+set endpoint_pins {}
 
 proc touch {net} {
   dict set ::touched [$net getName] 1
@@ -171,6 +180,7 @@ proc eco_flop {name master outputs connections neighbour} {
   connect $inst SE [[$next findITerm SE] getNet]
   connect $inst SI [[$next findITerm SI] getNet]
   connect $next SI [[$inst findITerm QN] getNet]
+  lappend ::flop_neighbours [list $inst $next]
 }
 
 proc eco_endpoint {name pin reference} {
@@ -179,6 +189,7 @@ proc eco_endpoint {name pin reference} {
     error "eco: no endpoint $name"
   }
   connect $inst $pin [patch_net $reference]
+  lappend ::endpoint_pins [$inst findITerm $pin]
 }
 
 # An output port keeps its port buffer, whose input moves to the patch.
@@ -275,6 +286,15 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
 }
 
+# A new flop starts on its neighbour in the chain, which shares its clock leaf, so that its clock arrives with the
+# neighbour's.
+foreach pair $flop_neighbours {
+  lassign $pair inst next
+  $inst setLocation {*}[$next getLocation]
+  $inst setPlacementStatus PLACED
+  lappend endpoint_pins [$inst findITerm D]
+}
+
 # Fill and decap cells near the new cells give way to them, and every other cell is locked while they are legalized.
 set margin [dbu 3.0]
 set window {}
@@ -319,6 +339,64 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Hold at the patch's flop inputs, on estimated wires with the clocks propagated: a hold cell goes on each input
+# that has less than the margin in func at SS or FF, up to three in a row. In trial D the extracted wires left
+# write_ready and bresp_error short of hold at FF by 17.9 and 15.0 ps before this step.
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
+set hold_cells {}
+foreach iterm $endpoint_pins {
+  set inst [$iterm getInst]
+  if {![is_flop $inst]} {
+    continue
+  }
+  set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+  set pin_name [get_full_name $pin]
+  for {set count 0} {$count < 3} {incr count} {
+    set slack 1e9
+    foreach corner $corners {
+      foreach end [find_timing_paths -to $pin -path_delay min -scenes $corner] {
+        set slack [expr {min($slack, 1e12 * [$end slack])}]
+      }
+    }
+    if {$slack >= $eco_hold_margin_ps} {
+      break
+    }
+    set index [llength $hold_cells]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    unset_dont_use [get_lib_cells $eco_hold_cell]
+    insert_buffer -load_pins [list $pin] -buffer_cell $eco_hold_cell -buffer_name u_regs.eco1_hold_$index \
+      -net_name eco1_hold_net_$index -location [list [microns $x] [microns $y]]
+    set_dont_use [get_lib_cells $eco_hold_cell]
+    set driver [net_driver_iterm [$iterm getNet]]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $eco_hold_cell} {
+      error "eco: no hold cell in front of $pin_name after insert_buffer"
+    }
+    set buffer [$driver getInst]
+    lappend hold_cells $buffer
+    lappend added_cells $buffer
+    touch $net
+    touch [[$buffer findITerm Y] getNet]
+    puts [format "eco: hold cell %s on %s, %.1f ps before" [$buffer getName] $pin_name $slack]
+  }
+}
+unset_case_analysis [get_ports scan_en]
+if {[llength $hold_cells]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $hold_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
 filler_placement -prefix ECO1_FILL_ $fill_cells
 global_connect
 

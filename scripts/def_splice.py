@@ -44,7 +44,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--base', type=Path, required=True)
     parser.add_argument('--routed', type=Path, required=True)
-    parser.add_argument('--nets', type=Path, required=True, help='file of net names, one a line')
+    parser.add_argument('--nets', type=Path, nargs='+', required=True, help='files of net names, one a line')
     parser.add_argument('--out', type=Path, required=True)
     args = parser.parse_args()
 
@@ -52,7 +52,7 @@ def main():
         base_text = args.base.read_text()
         base, order, start, end = net_entries(base_text, args.base)
         routed, _, _, _ = net_entries(args.routed.read_text(), args.routed)
-        names = args.nets.read_text().split()
+        names = sorted({name for path in args.nets for name in path.read_text().split()})
     except (OSError, ValueError) as error:
         print(f'def_splice: FAIL {error}')
         return 1
@@ -64,7 +64,10 @@ def main():
     problems = []
     spliced = 0
     for name in names:
+        # port buses keep their brackets plain, other names have them escaped
         key = def_name(name)
+        if key not in base and name.replace('\\', '') in base:
+            key = name.replace('\\', '')
         if key not in base:
             problems.append(f'{name} is not in {args.base.name}')
             continue

@@ -94,33 +94,62 @@ timescale = "1ns/1ps"
 plusargs = ["+test=spaced", "+test=stalls +seed=1"]
 
 # The ECO is placed and routed on the released layout. Only u_regs changes: its write decode is taken out, and the
-# ready flop on cfg_clk and its gates are added. The flop is a new sink of the cfg_clk tree. M8 and M9 carry only
-# the supply grid, since signals and clocks are routed on M2 to M7.
+# ready flop on cfg_clk, its gates and the hold cells in front of the changed flops are added. The flop is a new
+# sink of the cfg_clk tree. M8 and M9 carry only the supply grid, since signals and clocks are routed on M2 to M7.
+# The exceptions are the new flop and the ECO's cells, and the 1.0 write decode that the sweep removes: its 124
+# synthesized gates by name, and the hold cells in its cones, whose names the 1.0 flow numbers anew in each run.
 [frozen]
 start = "build/twinspot_dof/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["u_regs.write_ready*", "u_regs.eco1_*"]
-reason = "the ECO registers the AXI write readies: the ready flop joins the cfg_clk tree, and the cells of the old write decode in u_regs are removed"
+except = [
+  "u_regs.write_ready*", "u_regs.eco1_*", "hold*",
+  "u_regs.cell_0", "u_regs.cell_10", "u_regs.cell_11", "u_regs.cell_1314", "u_regs.cell_1317", "u_regs.cell_1318",
+  "u_regs.cell_1320", "u_regs.cell_1323", "u_regs.cell_1324", "u_regs.cell_1327", "u_regs.cell_1328",
+  "u_regs.cell_1331", "u_regs.cell_1332", "u_regs.cell_1333", "u_regs.cell_1334", "u_regs.cell_1335",
+  "u_regs.cell_1336", "u_regs.cell_1338", "u_regs.cell_1339", "u_regs.cell_1340", "u_regs.cell_1341",
+  "u_regs.cell_1343", "u_regs.cell_1344", "u_regs.cell_1345", "u_regs.cell_1346", "u_regs.cell_1347",
+  "u_regs.cell_1349", "u_regs.cell_1350", "u_regs.cell_1351", "u_regs.cell_1352", "u_regs.cell_1353",
+  "u_regs.cell_1356", "u_regs.cell_1357", "u_regs.cell_1358", "u_regs.cell_1359", "u_regs.cell_1360",
+  "u_regs.cell_1361", "u_regs.cell_1362", "u_regs.cell_1363", "u_regs.cell_1364", "u_regs.cell_1365",
+  "u_regs.cell_1366", "u_regs.cell_1367", "u_regs.cell_1368", "u_regs.cell_1369", "u_regs.cell_1370",
+  "u_regs.cell_1371", "u_regs.cell_1372", "u_regs.cell_1373", "u_regs.cell_1375", "u_regs.cell_1376",
+  "u_regs.cell_1377", "u_regs.cell_1378", "u_regs.cell_1379", "u_regs.cell_1380", "u_regs.cell_1381",
+  "u_regs.cell_1382", "u_regs.cell_1383", "u_regs.cell_1384", "u_regs.cell_1385", "u_regs.cell_1386",
+  "u_regs.cell_1388", "u_regs.cell_1389", "u_regs.cell_1390", "u_regs.cell_1392", "u_regs.cell_1393",
+  "u_regs.cell_1394", "u_regs.cell_1396", "u_regs.cell_1397", "u_regs.cell_1398", "u_regs.cell_1399",
+  "u_regs.cell_1400", "u_regs.cell_1401", "u_regs.cell_1402", "u_regs.cell_1403", "u_regs.cell_1405",
+  "u_regs.cell_1406", "u_regs.cell_1408", "u_regs.cell_1409", "u_regs.cell_1410", "u_regs.cell_1411",
+  "u_regs.cell_1412", "u_regs.cell_1436", "u_regs.cell_1437", "u_regs.cell_1438", "u_regs.cell_1439",
+  "u_regs.cell_1457", "u_regs.cell_1459", "u_regs.cell_1460", "u_regs.cell_1461", "u_regs.cell_1466",
+  "u_regs.cell_1469", "u_regs.cell_1470", "u_regs.cell_1471", "u_regs.cell_1472", "u_regs.cell_1473",
+  "u_regs.cell_1474", "u_regs.cell_1475", "u_regs.cell_1476", "u_regs.cell_1477", "u_regs.cell_1479",
+  "u_regs.cell_1480", "u_regs.cell_1481", "u_regs.cell_1482", "u_regs.cell_1483", "u_regs.cell_1485",
+  "u_regs.cell_1486", "u_regs.cell_1487", "u_regs.cell_1488", "u_regs.cell_1489", "u_regs.cell_1490",
+  "u_regs.cell_1491", "u_regs.cell_1492", "u_regs.cell_1494", "u_regs.cell_1495", "u_regs.cell_1496",
+  "u_regs.cell_1497", "u_regs.cell_1498", "u_regs.cell_1499", "u_regs.cell_1500", "u_regs.cell_1501",
+  "u_regs.cell_1502", "u_regs.cell_1503", "u_regs.cell_1505"
+]
+reason = "the ECO registers the AXI write readies: the ready flop joins the cfg_clk tree, the cells of the old write decode in u_regs are removed and the new decode and its hold cells are added"
 
 # size of the change
-
-# the ready flop, its gates and any buffers that the ECO's repair adds
+# the ready flop and the 127 gates of the new write decode, and up to one hold cell on each changed flop input and
+# a few spare for the rebuilt database
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 150
 
-# the combinational write decode of 1.0 in u_regs
+# the 1.0 write decode in u_regs, 124 gates and the hold cells in its cones
 [[goal]]
 figure = "cells_removed"
-max = 400
+max = 150
 
 # every cell of 1.0 that stays keeps its place, so the tree and the routing around it hold
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# the nets of the changed cells, and those that the router moves to clear room for them
+# the nets of the changed cells, and the held nets that cross a new cell on M1 to M3 and are routed again with them
 [[goal]]
 figure = "nets_rerouted"
-max = 600
+max = 400
