@@ -29,9 +29,10 @@ $(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/stamps/patch
 	@tail -n 2 $(ECO_BUILD)/logs/eco_patch.out
 
 # The patch and placement run on the release database, the routing in a scratch session of its own, and the final
-# database is read from the patched DEF with the touched nets' routing spliced in.
+# database is read from the patched DEF with the touched nets' routing spliced in. Where the routing leaves
+# violations, a repair pass routes the nets at them again, and its routing is kept only if it leaves fewer.
 ECO_INPUTS := $(BUILD)/6_final.odb $(BUILD)/regions.tcl $(ECO_BUILD)/patch.tcl flow/eco1.tcl flow/eco1_route.py \
-  scripts/def_splice.py flow/eco1_finish.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
+  flow/eco1_repair.py scripts/def_splice.py flow/eco1_finish.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
 $(ECO_BUILD)/stamps/eco: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS),'NUM_THREADS=$(NUM_THREADS)')
 
@@ -45,6 +46,20 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/stamps/eco
 	$(call eco_run,$(PYTHON) scripts/def_splice.py --base $(ECO_BUILD)/6_1_patched.def \
 	  --routed $(ECO_BUILD)/6_2_routed.def --nets $(ECO_BUILD)/touched_nets.txt $(ECO_BUILD)/released_nets.txt \
 	  --out $(ECO_BUILD)/6_2_spliced.def,6_2_splice)
+	cp $(ECO_BUILD)/6_2_spliced.def $(ECO_BUILD)/6_3_spliced.def
+	routed=$$(sed -n 's/^eco route: \([0-9]*\) router violations.*/\1/p' $(ECO_BUILD)/logs/6_2_route.out); \
+	[ -n "$$routed" ] || { echo "eco: no violation count in the routing log"; exit 1; }; \
+	if [ "$$routed" != 0 ]; then \
+	  $(call eco_run,ECO_BUILD=$(ECO_BUILD) openroad -python -no_splash -exit flow/eco1_repair.py,6_3_repair); \
+	  grep "^eco repair:" $(ECO_BUILD)/logs/6_3_repair.out; \
+	  repaired=$$(sed -n 's/^eco repair: \([0-9]*\) router violations.*/\1/p' $(ECO_BUILD)/logs/6_3_repair.out); \
+	  [ -n "$$repaired" ] || { echo "eco: no violation count in the repair log"; exit 1; }; \
+	  if [ "$$repaired" -lt "$$routed" ]; then \
+	    $(call eco_run,$(PYTHON) scripts/def_splice.py --base $(ECO_BUILD)/6_2_spliced.def \
+	      --routed $(ECO_BUILD)/6_3_repaired.def --nets $(ECO_BUILD)/repaired_nets.txt \
+	      --out $(ECO_BUILD)/6_3_spliced.def,6_3_splice); \
+	  fi; \
+	fi
 	cp $(BUILD)/regions.tcl $(ECO_BUILD)/regions.tcl
 	$(call eco_run,ECO_BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/logs/6_final.log flow/eco1_finish.tcl,6_final)
 	@cat $(ECO_BUILD)/reports/6_final.txt

@@ -60,7 +60,9 @@ proc net_driver_iterm {net} {
   return NULL
 }
 
-# The logic behind an input port starts after its port buffers (the input buffer, and hold buffers before it).
+# The logic behind an input port starts after its port buffers: the input buffer, hold buffers before it, or a
+# buffer that synthesis put on the port, which the flow then keeps as the port's buffer. In run E1 only the first
+# two were followed, and four ports whose buffer came from synthesis got gates of the patch on the port's own net.
 proc port_net {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -72,11 +74,10 @@ proc port_net {name} {
     if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
       break
     }
-    set inst [[lindex $loads 0] getInst]
-    if {![string match input* [$inst getName]] && ![string match hold* [$inst getName]]} {
-      break
-    }
-    set net [[output_iterm $inst] getNet]
+    set net [[output_iterm [[lindex $loads 0] getInst]] getNet]
+  }
+  if {$net eq [$bterm getNet]} {
+    error "eco: port $name has no port buffer to connect behind"
   }
   return $net
 }

@@ -1,5 +1,5 @@
-# ECO 1 final database: the patched layout with the touched nets' routing spliced in, its netlist, extracted
-# parasitics, and the timing at each corner on them.
+# ECO 1 final database: the patched layout with the routing of the touched and repaired nets spliced in, its
+# netlist, extracted parasitics, and the timing at each corner on them.
 source flow/lib.tcl
 source flow/twinspot_dof/setup.tcl
 source flow/twinspot_dof/clock.tcl
@@ -8,7 +8,7 @@ set eco $::env(ECO_BUILD)
 
 read_libraries
 read_physical
-read_def $eco/6_2_spliced.def
+read_def $eco/6_3_spliced.def
 set_cell_usage
 set_wire_parasitics
 read_constraints constraints/func.sdc

@@ -64,10 +64,10 @@ def main():
     problems = []
     spliced = 0
     for name in names:
-        # port buses keep their brackets plain, other names have them escaped
-        key = def_name(name)
-        if key not in base and name.replace('\\', '') in base:
-            key = name.replace('\\', '')
+        # Port buses keep their brackets plain and other names have them escaped, and a list written from a
+        # database read from DEF has them escaped already.
+        candidates = [name, def_name(name), name.replace('\\', '')]
+        key = next((candidate for candidate in candidates if candidate in base), candidates[1])
         if key not in base:
             problems.append(f'{name} is not in {args.base.name}')
             continue

@@ -96,14 +96,15 @@ plusargs = ["+test=spaced", "+test=stalls +seed=1"]
 # The ECO is placed and routed on the released layout. Only u_regs changes: its write decode is taken out, and the
 # ready flop on cfg_clk, its gates and the hold cells in front of the changed flops are added. The flop is a new
 # sink of the cfg_clk tree. M8 and M9 carry only the supply grid, since signals and clocks are routed on M2 to M7.
-# The exceptions are the new flop and the ECO's cells, and the 1.0 write decode that the sweep removes: its 124
-# synthesized gates by name, and the hold cells in its cones, whose names the 1.0 flow numbers anew in each run.
+# The exceptions are the new flop, a new sink of the cfg_clk tree, and the 1.0 write decode that the sweep removes:
+# its 124 synthesized gates by name, and the hold cells in its cones, whose names the 1.0 flow numbers anew in each
+# run. The ECO's other new cells change no start cell and need no exception.
 [frozen]
 start = "build/twinspot_dof/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
 except = [
-  "u_regs.write_ready*", "u_regs.eco1_*", "hold*",
+  "u_regs.write_ready*", "hold*",
   "u_regs.cell_0", "u_regs.cell_10", "u_regs.cell_11", "u_regs.cell_1314", "u_regs.cell_1317", "u_regs.cell_1318",
   "u_regs.cell_1320", "u_regs.cell_1323", "u_regs.cell_1324", "u_regs.cell_1327", "u_regs.cell_1328",
   "u_regs.cell_1331", "u_regs.cell_1332", "u_regs.cell_1333", "u_regs.cell_1334", "u_regs.cell_1335",
