@@ -277,3 +277,21 @@ Each class of closure fault has its line in the table by class of the record "Si
 against F2), and the release run's record compares R1 with F6b: hold (no miss at any mode and corner, and the
 scan-link hold cells from 1,338 to 28 after the tree), electrical (no slew pin over, every used port buffered),
 the quarter-load ratio and the west region's density.
+
+Status after run E1
+-------------------
+
+Run E1 made ECO 1 on run R1's final database (record "ECO 1"). It is not a release run, and its layout is not
+signed off.
+
+* DR-25 is met on the RTL: the ECO level's testbench passes all 12 runs on the patched RTL, with the reset pin
+  stepped over every cycle of the handshake, and fails on a copy with ungated readies. Gate-level simulation of
+  E1's final netlist passed the same runs.
+* DR-26 is met: sign-off's equivalence check proved E1's netlist equal to the resynthesized patched RTL (6 of 6
+  items), with the 70 clock-gate enables and both ready ports among the 77 patch points.
+* DR-27 is open. E1 routed only the touched nets and the 143 held nets that cross the new cells, with every other
+  net held, and 12 router violations were left, which sign-off reads as 8 shorts. Its frozen check found no 1.0
+  cell moved and the pins, outline and clock tree kept, and timing, skew and both power ratios were measured again
+  on its layout.
+* DR-28 is met on the RTL: runs ``commit`` and ``core_reset`` pass on the patched RTL and fail on a copy with a
+  ``PENDING`` term.

@@ -396,8 +396,14 @@ the order by clock gate, the scan shift simulation passed a pattern through each
 Hand-off views
 --------------
 
-``make handoff`` writes the views below from the final database into ``build/twinspot_dof/handoff`` and then reads
-each one back in a session of its own. On run R1's final database, by that run's own ``make handoff``, every read-back
+``make handoff`` writes the views below from release 1.1's final database (the ECO level's) into
+``build/twinspot_dof_eco1/handoff`` and then reads each one back in a session of its own, and ``make handoff-1.0``
+does the same for release 1.0 into ``build/twinspot_dof/handoff``. Release 1.1's read-backs also check that the
+timing models give ``axi_awready`` and ``axi_wready`` clock-to-output arcs from the rising edge of ``cfg_clk`` alone.
+That check fails on release 1.0's models, where both ports have combinational arcs from ``axi_awvalid``. Release
+1.1's views so far come from run E1's database, which passed every read-back (879 pins, 52,494 cells linked at SS,
+both ready ports timed from ``cfg_clk`` alone) but is not signed off, because its routing left violations (record
+"ECO 1"). The figures below are release 1.0's. On run R1's final database, by that run's own ``make handoff``, every read-back
 passed: the abstract with 879 signal pins on their edges and layers, the netlist with 52,489 cells linked at SS,
 both timing models with the 879 ports, both SDCs read with no message, and each SPEF with every loaded net
 annotated. ``make handoff-check`` runs the read-backs, after writing any view that is out

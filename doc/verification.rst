@@ -227,6 +227,11 @@ reached, not that its effect was checked, and the mutant survivors below are the
 What is not run yet
 -------------------
 
+The ECO level's gate-level simulation passed all 24 items on the ECO's final netlist and on the resynthesized
+netlist in the sign-off run of run E1, and the scan shift simulation and four-state reset check passed on E1's
+final netlist (chain 15 with 587 flops, the new flop among them). E1 is not a release run: it started from run
+R1's database, and its layout is not signed off (record "ECO 1").
+
 Gate-level simulation and the checks that need a routed layout passed in the release run's sign-off, run R1 from an
 empty build folder (``gatesim`` 24 of 24 items, and the scan shift simulation and four-state reset check on its
 final netlist). The four-state reset check covers one

@@ -348,6 +348,48 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 0 router violations, 0 judged DRC markers
      - 7,173.7 um2
      - ``release.rst``
+   * - A1
+     - 0a83720 with a routing script that was not committed, on R1's final database
+     - ECO 1 routing trial: the 169 touched nets, every other net held
+     - 
+     - 
+     - 
+     - 
+     - 40 router violations after 12 iterations
+     - 
+     - ``eco1.rst``
+   * - A2
+     - as A1
+     - ECO 1 routing trial: A1's nets and 579 held nets near its violations; stopped
+     - 
+     - 
+     - 
+     - 
+     - 2,116 router violations after 3 iterations
+     - 
+     - ``eco1.rst``
+   * - A3
+     - a routing script that was not committed, on R1's final database
+     - ECO 1 routing trial: the touched nets and 133 held nets that cross the new cells; stopped
+     - 
+     - 
+     - 
+     - 
+     - 84 router violations after 6 iterations
+     - 
+     - ``eco1.rst``
+   * - E1
+     - 4b79a77 through routing, then the splice, final stage and GDS by hand as in 97ad8a1, on R1's final
+       database; sign-off with 97ad8a1's configuration
+     - ``make eco1`` and ``make eco1-gds``, then ``signoff run signoff/twinspot_dof_eco1.toml``: ``SIGNOFF FAIL``
+       (routing, drc, lvs, electrical, goals, record, and a stale frozen exception)
+     - +9.2 ps (sign-off, SS)
+     - 0
+     - +1.9 ps (sign-off, FF)
+     - 
+     - 12 router violations; sign-off 155 rule violations, 50 DRC markers, 8 shorts
+     - 7,175.0 um2
+     - ``eco1.rst``
    * - W1
      - 259049b
      - power ratios on P3's synthesized netlist

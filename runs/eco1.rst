@@ -83,6 +83,18 @@ only short. Releasing every net near the violations (A2) broke far more wiring t
 nets whose M1 to M3 shapes cross a new cell's outline, and it fell faster than A1 for the first iterations; it was
 stopped at its sixth iteration to make room for the run below, which uses its method.
 
+Run E1 is the ECO stage with A3's method and the hold cells below, at 14 threads: 316 nets routed (173 touched
+and 143 released), 52,864 held as 1,995,350 special shapes::
+
+    1501, 335, 298, 146, 72, 70, 62, 62, 25, 25, 25, 17, 16, 16, 15, 15, 12
+
+It ended with 12 violations after 16 iterations. The stage's make recipe then stopped in the splice, whose name
+lookup missed nets that a session read from DEF writes with escaped brackets. The splice was mended, and the splice,
+the repair pass, the final stage and the GDS were run by hand with the commands that the recipe now has. A repair pass on the spliced DEF then routed again the nets that
+the report names and the held signal nets within 0.3 um of each violation on its layer and the two on either side
+(173 nets), with the rest held. It started from 2,194 violations and stood at 856 and 897 after two iterations, so
+the final database was read from the first routing, with its 12 violations.
+
 A trial of plain ``detailed_route`` on the patched database, with every other net keeping its wires (trial C),
 assigned tracks to 372,488 wire pieces, as a routing of the whole design does, and its first iteration ran at the
 pace of a full routing, which is what the 1.0 closure stage does in each round. It was stopped in its first iteration. No trial met DRT-1231.
@@ -102,3 +114,102 @@ chain neighbour ``write_response``, which shares its leaf, and the ECO puts a ho
 changed flop input that has less than 15 ps of hold on estimated wires. In run E1 that gave one each on
 ``bresp_error`` (-19.2 ps before), ``commit_request`` (3.6), ``write_response`` (2.4) and ``write_ready``
 (-23.3).
+
+Sign-off of run E1
+------------------
+
+``signoff run signoff/twinspot_dof_eco1.toml -j 4`` on E1's layout took 43 minutes::
+
+    SIGNOFF FAIL twinspot_dof_eco1 (not signed off): 23 passed; failed: frozen, routing, drc, lvs, electrical, goals, record; not applicable: antenna, rebuilt, levels, faults
+
+Equivalence with the resynthesized patched RTL passed (6 of 6 items), as did gate-level simulation of both netlists
+(24 of 24), the bench (16 of 16, 512 cycles per tile), coverage, mutants (30 of 30 and 20 of 20 with the power
+testbench), slack (36 of 36), clocks, crossings, placement, grid, power and IR drop. The failures:
+
+* routing, drc and lvs: the routing left 155 rule violations, 50 DRC markers and 8 shorts, each on a routed net, at
+  the new cells and the clock-gate enables, for example ``routing shorts fail 8 shorts: _33158_ to eco1_net_40 on
+  M2 at 96.687 106.029 um``. R1 had none.
+* electrical: ``4 ports meet logic with no buffer or pad between: axi_awaddr[2], axi_awaddr[3], axi_wstrb[2],
+  axi_wstrb[3]``. On these four ports the 1.0 flow kept a buffer that synthesis had put there
+  (``u_regs.cell_1316`` on ``axi_awaddr[2]``), and the patch took the port's own net for the gates that read the
+  port, because it followed only buffers named as the flow's port and hold buffers. The ECO stage now follows any
+  port buffer. No run has checked that yet.
+* frozen: ``frozen.except names that match no change: u_regs.eco1_*``. New cells need no exception, and the entry
+  is gone. Every kind that the table keeps passed: no 1.0 cell moved, 127 removed and 1 clock sink added, as
+  excepted, with pins, pin order, outline, ports and the supply layers unchanged.
+* goals: ``nets_rerouted: 438 (at most 400)``. 316 nets were routed, and sign-off counts 122 more as changed,
+  which was not traced.
+* record: ``runs/signoff.csv`` has no row for the level, which the release run of release 1.1 is to write.
+
+The project's checks on E1's layout passed: the scan shift simulation (``PASS 6_final.v, 16 chains, 5832 flops,
+longest 587``, chain 15 one flop longer), the four-state reset check, the final report (west region 57.46%) and both
+power ratios.
+
+E1 against R1
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure (sign-off unless named)
+     - R1, release 1.0
+     - E1, ECO 1
+   * - setup at SS, ``func``
+     - +9.2 ps
+     - +9.2 ps
+   * - hold at SS, TT, FF
+     - +21.8, +11.8, +4.0 ps
+     - +21.8, +11.8, +1.9 ps
+   * - setup in ``shift`` at SS, TT, FF
+     - +677.9, +831.9, +920.2 ps
+     - +678.7, +832.3, +920.8 ps
+   * - clock skew
+     - 76.9 ps
+     - 77.1 ps
+   * - port skew at SS, ``core_clk`` and ``cfg_clk``
+     - 35.9 and 12.0 ps
+     - 35.8 and 12.0 ps
+   * - clock-pin slew at TT
+     - 44.0 ps
+     - 44.0 ps
+   * - power in the workload window at TT
+     - 43.2 mW
+     - 43.2 mW
+   * - full, quarter and idle standard-cell power (project's script)
+     - 11.74, 4.65, 0.747 mW
+     - 11.74, 4.65, 0.746 mW
+   * - quarter-load and idle ratios
+     - 39.61%, 6.36%
+     - 39.61%, 6.36%
+   * - IR drop, VDD
+     - 1.30%
+     - 1.30%
+   * - placed standard cells
+     - 52,481
+     - 52,486
+   * - cells added, removed, moved
+     - 
+     - 132, 127, 0
+   * - nets rerouted
+     - 
+     - 438
+   * - router violations, DRC markers, LVS shorts
+     - 0, 0, 0
+     - 155, 50, 8
+
+The worst hold path at FF is the same in both, ``pix_out_ready`` to ``u_output.pix_out_valid``, in the east region
+far from the change, and it lost 2.1 ps. Its nets were not routed by the ECO. The cause was not traced. The new
+flop's clock arrives 12 ps after the mean of the ``cfg_clk`` port registers at SS, within the bar of 125 ps.
+
+What failed or was not run
+--------------------------
+
+* The routing of E1 is not clean, so release 1.1 is not signed off. Three methods were tried (A1, A2, A3 and E1's
+  repair pass), and none cleared every violation with the other nets held.
+* The fix of the port nets was not run. A run of the ECO stage takes about an hour here, and its sign-off 43
+  minutes.
+* ``make handoff`` built release 1.1's views from E1's database and every read-back passed (879 pins, 52,494
+  cells linked at SS, both ready ports timed from the rising edge of ``cfg_clk`` alone in the SS and FF models).
+  They are views of a layout that is not signed off.
+* No release run of release 1.1 was made.

@@ -44,19 +44,28 @@ Total power in the workload window at TT is 43.2 mW, with the SRAMs' share an es
 kit's typical-only models (SRAM estimates 9.42, 3.14 and 1.03 mW in the full, quarter and idle windows).
 
 Runs S1, W1, P1 to P5, C2 to C4, G2 to G5, F1, F2, F2b, E1, S-E1, T1, T3, T4, E2, S-E2, F3, T5, T6, T7, F4, F5, F6,
-F6b, F7, F8 and R1 are recorded in `runs/`. F7 and F8, `make signoff RECORD=1` in clean clones of commits e8f85c4
+F6b, F7, F8, R1, A1 to A3 and E1 are recorded in `runs/`. F7 and F8, `make signoff RECORD=1` in clean clones of commits e8f85c4
 and 489fb40 with empty build folders, ended before sign-off (record "Sixth full pass and the release run"). Run
 R1, the release run, is the same in a clean clone of commit 0856b4a. It ran from 22:20 UTC on 2026-12-26 to 04:59
 on 2026-12-27 and gave `SIGNOFF PASS` with every project check passed (record "Release run"). Its power ratios and
-power groups are in that record and in `runs/power_groups_r1.txt`.
+power groups are in that record and in `runs/power_groups_r1.txt`. The ECO 1 trials A1 to A3 and run E1 started
+from R1's final database (record "ECO 1").
 
 ## Status
 
 Release 1.0 is commit 0856b4a. Its release run R1, one `make signoff` from an empty build folder of that commit,
 gave `SIGNOFF PASS` (27 checks passed) with the scan shift simulation, the four-state reset check, the final report
 and both power ratios passed, and `signoff/pending` empty. `make handoff` on R1's final database wrote every view
-and each read-back passed. The block is signed off. Commits after 0856b4a change only records, documents and the
-committed figures of R1 (`runs/signoff.csv`, `runs/routed.png`).
+and each read-back passed. Release 1.0 is signed off.
+
+Release 1.1 registers the AXI write readies, which release 1.0 drove combinationally from the write valids (the
+AMBA AXI protocol specification allows no combinational path from inputs to outputs). It is made as ECO 1 on the
+1.0 database, at the level `twinspot_dof_eco1` with its own sign-off configuration: the 1.0 RTL, constraints and
+flow scripts are unchanged, and the RTL and testbench changes are patches in `eco/` that make applies to a copy
+(record "ECO 1", plan section "Release 1.1: registered write readies"). Release 1.1 is not declared. Its ECO stage
+has run only on R1's final database (run E1), and its routing left 12 router violations, which sign-off's LVS
+reads as 8 shorts. No release run of 1.1 has been made: a clean `make signoff` of both levels would take about
+8 hours on this machine (1.0 alone took 6 hours 40 minutes in R1), more than a session.
 
 The outline is fixed at 218.862 x 109.62 um (52% utilization of the synthesized cells and macros, derived in
 `doc/plan.rst`). The RTL was frozen at commit 3e48ef8 and changed once after the freeze (commit f0bdf1b):
@@ -71,7 +80,7 @@ Closed:
   which also pass at `LANES = 1`; PENDING after a configuration reset is specified and checked by the bench
 * sign-off's function checks in CI: `signoff run signoff/twinspot_dof.toml --only lock,design,bench,mutants,coverage`
   passes (mutants 27 of 30, control 19 of 20, lines and branches 100% with the saturation of DR-13 excluded)
-* closure (issue 10): hold, slew, port buffers, the quarter-load ratio and the west region's density, each met on
+* closure: hold, slew, port buffers, the quarter-load ratio and the west region's density, each met on
   the release run's layout (R1) and before it on F6b's (before-and-after table by class against F2 in the record
   "Sixth full pass and the release run", and R1 against F6b in the record "Release run"). The changes: scan chains
   by clock gate, a buffer by every used port's pin, slew repair 20% under the limit before routing, `dof_input` and the
@@ -81,35 +90,59 @@ Closed:
 * the power report by group on the final layout (`make power-groups-final`, `runs/power_groups_r1.txt`)
 * hand-off views from `make handoff`, each read back in a fresh session and shown failing on a broken copy, built
   from R1's final database by that run's own `make handoff` (integration notes, Hand-off views)
-* release 1.0 (issue 11): the release run R1 from an empty build folder, with the power ratios measured on its
+* release 1.0: the release run R1 from an empty build folder, with the power ratios measured on its
   routed netlist, and the integration notes and design review status brought up to it
 * CI with every check kept: 13.4, 13.0, 11.7 and 13.3 minutes on commits 8935b7e, 9398e4d, b3022e3 and e6b6ac4 at
   3 threads on the last session's machine, beside runs F6 and F8
 
+* release 1.1's sources: `eco/rtl.patch` adds the ready register, and `eco/tb.patch` adds a check that no AXI
+  output changes away from a rising edge of `cfg_clk` (it fails all 12 runs on the 1.0 RTL) and the handshake,
+  back-to-back and reset-sweep cases. All 12 runs pass on the patched copy, with 512 cycles per tile and 100% of its
+  lines and branches (verification notes, "Release 1.1 testbench")
+* the four mutants that survived release 1.0's bench: the power testbench (`tb/twinspot_dof_power_tb.sv`), an extra
+  bench that checks the plan's gate cycles and bank enables, fails on each of them, and with it the mutant check
+  catches 30 of 30 and 20 of 20
+* the ECO stage (`make eco1`): patch points from a comparison of every endpoint of the two netlists (75 changed and
+  2 new of 13,690), the patch and sweep on the 1.0 database, hold cells on the changed flop inputs, and the touched
+  nets routed with every other net held. Run E1 on R1's database passed sign-off's equivalence with the
+  resynthesized patched RTL, gate-level simulation, slack at every mode and corner (+9.2 ps setup at SS, +1.9 ps
+  hold at FF), clocks, power and IR drop, and every kind that its frozen table keeps (no 1.0 cell moved, pins,
+  outline and clock tree kept but for the new sink). The scan shift simulation, four-state reset check, final report
+  and both power ratios (39.61% and 6.36%, as in R1) passed on its layout, and `make handoff` built release 1.1's
+  views from it with every read-back passed, the ready ports as clock-to-output arcs among them
+* CI with the ECO level's lock and function checks: 16 passed, 0 failed in 25.8 and 26.9 minutes on commits
+  4b79a77 and 97ad8a1 at 3 threads beside run E1
+
 Open:
 
-* CI's 20-minute aim on this session's slower machine: on commit 0856b4a, at 3 threads beside R1's detailed routing,
-  CI took 30 minutes (14 passed, 0 failed), 17 of them in global placement
-* a full `make signoff` takes about 6 hours 40 minutes on this session's machine (2 hours 40 on the last one),
-  mostly in detailed routing (110 minutes) and the ECO stage's two full routings (84 and 70 minutes)
-* the four mutants that survive because they change no port in any cycle of the bench (listed in
-  `doc/verification.rst`)
+* release 1.1's routing: run E1 routed the 173 touched nets and 143 held nets that cross the new cells, with every
+  other net held, and 12 router violations were left after 16 iterations (8 shorts in sign-off's LVS, all between
+  a routed and a held net at the new cells' pins and the clock-gate enables). A repair pass on them did not
+  converge. With every other net held, the router could not clear them; without holding, it routes the whole design
+  again (record "ECO 1"). Sign-off of E1 is therefore `SIGNOFF FAIL`
+* the release run of release 1.1, one `make signoff` of both levels from an empty build folder, is not made
+* the extra bench counts for mutants only outside a release, so at `signoff run --release` the four former
+  survivors count against the main bench again (27 of 30, 19 of 20)
+* DRT-1231 did not appear in any routing of ECO 1, so its cause in the 1.0 closure stage was not traced there. That
+  stage still routes the whole design again in each round (half an hour to 84 minutes a round)
+* CI's 20-minute aim on this slower machine: 25.8 and 26.9 minutes on commits 4b79a77 and 97ad8a1 (30 on
+  0856b4a), about 15 of them in global placement
+* a full `make signoff` of release 1.0 takes about 6 hours 40 minutes on this machine (2 hours 40 on the last one),
+  mostly in detailed routing (110 minutes) and the 1.0 ECO stage's two full routings (84 and 70 minutes)
 * a run does not repeat exactly at the pinned thread count: from placement on the databases of runs F6, F7 and F8
   differ in their bytes with equal stage reports, and detailed routing took F5's course in F8 and R1 (14
   iterations, every count equal) and another in F6 (23); the source of the difference was not traced
-* the quarter-load ratio passes by about 0.05 mW of fixed power (39.61% against 40%). The through-bus's run from its
-  west-edge pins to its first stage in the north band now costs about what F2's inter-stage nets did (power groups
-  in the records of F6b and R1)
-* the ECO stage routes the whole design again in each round (half an hour to 84 minutes a round), because routing only the
-  touched nets stopped with DRT-1231 in run F6 and a second call in the same session did not converge; the cause in
-  the router was not traced
+* the quarter-load ratio of release 1.0 passes by about 0.05 mW of fixed power (39.61% against 40%). The
+  through-bus's run from its west-edge pins to its first stage in the north band now costs about what F2's
+  inter-stage nets did (power groups in the records of F6b and R1)
 * the flow's hold repair leaves `scan_en` free, so it also buffers `scan_en` paths to `SE` pins, which both sign-off
   modes hold constant (F6's first ECO round: its worst hold endpoints were such pins in `u_regs`); not changed
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` from
-`signoff run signoff/twinspot_dof.toml` signs the block off. It also needs Yosys (with `read_slang`), OpenROAD and
+`signoff run signoff/twinspot_dof.toml` signs release 1.0 off, and from `signoff/twinspot_dof_eco1.toml` as well
+release 1.1. It also needs Yosys (with `read_slang`), OpenROAD and
 OpenSTA, Verilator, Icarus Verilog, KLayout's Python module, Python 3 with pytest, and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`. No kit file is copied into the repository: the SRAM views are written into
 `build/views` at run time.
@@ -133,7 +166,8 @@ routing on 5 cores at 4 threads, 24.2 minutes (14 passed, 0 failed). On the last
 3 threads beside run F6's first stages, it took 13.4 minutes (14 passed, 0 failed; global placement 8.3 minutes),
 and on 9398e4d, b3022e3 and e6b6ac4, beside run F8, 13.0, 11.7 and 13.3 minutes (14 passed, 0 failed each). On
 this session's slower machine, on commit 0856b4a at 3 threads beside run R1's detailed routing, it took 30 minutes
-(14 passed, 0 failed; global placement 17 minutes).
+(14 passed, 0 failed; global placement 17 minutes). With the ECO level's function checks added, it took 25.8 and
+26.9 minutes on commits 4b79a77 and 97ad8a1 beside run E1 (16 passed, 0 failed each).
 
 | command | result |
 |---|---|
@@ -146,8 +180,13 @@ this session's slower machine, on commit 0856b4a at 3 threads beside run R1's de
 | `make global-route`, `make route` | `5_1_grt.odb` balanced again and repaired, `5_route.odb` with fill and wires |
 | `make eco` | `5_2_eco.odb`, repaired on the extracted wires and routed again |
 | `make finish`, `make gds` | `6_final.odb`, `.def`, `.v` and `.spef`, and `6_final.gds` |
-| `make handoff`, `make handoff-check` | the hand-off views in `handoff/`, each read back in a session of its own (integration notes, Hand-off views) |
-| `make signoff` | the GDS, `signoff run signoff/twinspot_dof.toml` and the project's checks on the final layout |
+| `make eco-sources` | the RTL and testbench of release 1.1: copies with the patches of `eco/` applied, in `build/twinspot_dof_eco1/src` |
+| `make eco1-synth`, `make eco1-patch` | the patched copy synthesized, and the patch points and patch script from the two netlists |
+| `make eco1`, `make eco1-gds` | ECO 1 on the 1.0 final database: `build/twinspot_dof_eco1/6_final.odb`, `.def`, `.v`, `.spef` and `.gds` |
+| `make handoff`, `make handoff-check` | release 1.1's hand-off views in `build/twinspot_dof_eco1/handoff`, each read back in a session of its own (integration notes, Hand-off views) |
+| `make handoff-1.0` | release 1.0's views in `build/twinspot_dof/handoff` |
+| `make signoff` | both levels to GDS, `signoff run` on each level's configuration and the project's checks on both final layouts |
+| `make function-eco1` | sign-off's lock and function checks of the ECO level |
 | `make power-ratios` | idle and quarter-load ratios on the synthesized netlist |
 | `make ci` | the checks above, ending in a line of passed and failed steps |
 
