@@ -219,10 +219,10 @@ input, a closed clock gate, a turned macro, a moved pin, a missing power run and
 Coverage
 --------
 
-Sign-off's coverage check runs in CI on the 12 runs of the bench. They reach 100% of the RTL's 494 lines and 149
-branches. The output saturation in ``dof_output`` is excluded, with the bound of DR-13 as its reason. The exclusion
-matches the whole line, so the reachable arm of that conditional is excluded with it. Coverage says that code was
-reached, not that its effect was checked, and the mutant survivors below are the measure of that.
+Sign-off's coverage check runs in CI on the 12 runs of the bench. In the release run (run R1) they reached 100% of
+the RTL's 509 lines and 157 branches. The output saturation in ``dof_output`` is excluded, with the bound of DR-13
+as its reason. The exclusion matches the whole line, so the reachable arm of that conditional is excluded with it.
+Coverage says that code was reached, not that its effect was checked, and the mutant check is the measure of that.
 
 What is not run yet
 -------------------

@@ -1,5 +1,5 @@
-ECO 1: registered write readies (runs A1 to A3 and E1)
-=======================================================
+ECO 1: registered write readies (runs A1 to A3, E1 and E1b)
+===========================================================
 
 ECO 1 makes release 1.1 from the release 1.0 database. Every run here started from run R1's final database (the
 release run of release 1.0, record "Release run"), copied into a cache folder, so the 1.0 stages were not built
@@ -133,9 +133,11 @@ testbench), slack (36 of 36), clocks, crossings, placement, grid, power and IR d
   axi_wstrb[3]``. On these four ports the 1.0 flow kept a buffer that synthesis had put there
   (``u_regs.cell_1316`` on ``axi_awaddr[2]``), and the patch took the port's own net for the gates that read the
   port, because it followed only buffers named as the flow's port and hold buffers. The ECO stage now follows any
-  port buffer. No run has checked that yet.
+  port buffer. Its patch session alone was run again with the fix (trial E1b): each of the four port nets then
+  connects only its pin and its buffer, the sweep removed 125 cells (both synthesized port buffers stay), and the
+  hold step put cells on three flop inputs. Routing and sign-off of that patch were not run.
 * frozen: ``frozen.except names that match no change: u_regs.eco1_*``. New cells need no exception, and the entry
-  is gone. Every kind that the table keeps passed: no 1.0 cell moved, 127 removed and 1 clock sink added, as
+  is gone. ``signoff run signoff/twinspot_dof_eco1.toml --only frozen,goals`` on E1's layout then passed frozen. Every kind that the table keeps passed: no 1.0 cell moved, 127 removed and 1 clock sink added, as
   excepted, with pins, pin order, outline, ports and the supply layers unchanged.
 * goals: ``nets_rerouted: 438 (at most 400)``. 316 nets were routed, and sign-off counts 122 more as changed,
   which was not traced.
@@ -207,8 +209,8 @@ What failed or was not run
 
 * The routing of E1 is not clean, so release 1.1 is not signed off. Three methods were tried (A1, A2, A3 and E1's
   repair pass), and none cleared every violation with the other nets held.
-* The fix of the port nets was not run. A run of the ECO stage takes about an hour here, and its sign-off 43
-  minutes.
+* The fix of the port nets was run only through the patch session. A run of the ECO stage takes about an hour
+  here, and its sign-off 43 minutes.
 * ``make handoff`` built release 1.1's views from E1's database and every read-back passed (879 pins, 52,494
   cells linked at SS, both ready ports timed from the rising edge of ``cfg_clk`` alone in the SS and FF models).
   They are views of a layout that is not signed off.

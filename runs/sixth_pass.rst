@@ -186,7 +186,7 @@ the clocks and 1,577 functional.
 
 ``lock`` is not applicable because the clone stands outside the project's home folder, so it had nothing to compare
 the locked limits with; CI runs ``lock`` in the working checkout. ``--record`` wrote ``runs/signoff.csv``, which is
-committed as the tool wrote it. Sign-off's own lines for the classes of issue 10::
+committed as the tool wrote it. Sign-off's own lines for the classes of closure fault::
 
     hold/func/FF | 0.003418 ns (at least 0), u_transpose.bank_address[1][6]$_DFF_P_/QN to u_transpose.bank_address[3][1]$_DFF_P_/SI
     hold/func/SS | 0.020124 ns (at least 0), u_row_lane_0.p_state[2]$_DFF_P_/QN to u_row_lane_0.channels[0].u_backward.x[2]$_DFF_P_/D
@@ -311,7 +311,7 @@ Run F7 is ``make signoff RECORD=1`` in a clean clone of commit e8f85c4 with an e
 for line (global route at 19:30:10). At 19:40 the two routers held 21.6 and 19.7 GB with 6 GB of the machine's
 47 GB left, so F7's router was paused for two minutes, and at 19:43 F7 was stopped in its first routing iteration.
 With the ECO stage routing the whole design in each round (F6b: two rounds of about half an hour), F7 could not
-reach sign-off before this session had to land. The release run of issue 11 therefore stays open; F6b is not a
+reach sign-off before this session had to land. The release run therefore stays open; F6b is not a
 run from an empty build folder.
 
 Run F8: the release run again

@@ -65,7 +65,8 @@ flow scripts are unchanged, and the RTL and testbench changes are patches in `ec
 (record "ECO 1", plan section "Release 1.1: registered write readies"). Release 1.1 is not declared. Its ECO stage
 has run only on R1's final database (run E1), and its routing left 12 router violations, which sign-off's LVS
 reads as 8 shorts. No release run of 1.1 has been made: a clean `make signoff` of both levels would take about
-8 hours on this machine (1.0 alone took 6 hours 40 minutes in R1), more than a session.
+8 hours 30 minutes on this machine (1.0 with its sign-off took 6 hours 40 minutes in R1, E1's ECO stage about an
+hour and its sign-off 43 minutes), which does not fit in one working session here.
 
 The outline is fixed at 218.862 x 109.62 um (52% utilization of the synthesized cells and macros, derived in
 `doc/plan.rst`). The RTL was frozen at commit 3e48ef8 and changed once after the freeze (commit f0bdf1b):
