@@ -36,10 +36,10 @@ finish on the products. The 75 endpoints that differ are exactly those that the 
    * - new flop ``write_ready`` (clock and next state)
      - 2 new
 
-The patch copies 127 gates and reuses the outputs of 15 gates of the 1.0 netlist that have the same structure,
-parts of the address decode of ``dof_regs`` among them. Its other inputs are flop outputs and 12 input ports, taken
-after their port buffers. The sweep then removes 127 cells: 124 synthesized gates of the 1.0 write
-decode and 3 hold cells in their cones.
+The patch copies 127 gates and reuses the outputs of 15 gates of the 1.0 netlist that have the same structure, parts
+of the address decode of ``dof_regs`` among them. Its other inputs are flop outputs and 12 input ports, taken after
+their port buffers. The sweep then removes 127 cells: 124 synthesized gates of the 1.0 write decode and 3 hold cells
+in their cones. In the second line, "released" names the 1.0 netlist.
 
 Routing the touched nets
 ------------------------
@@ -89,15 +89,17 @@ and 143 released), 52,864 held as 1,995,350 special shapes::
     1501, 335, 298, 146, 72, 70, 62, 62, 25, 25, 25, 17, 16, 16, 15, 15, 12
 
 It ended with 12 violations after 16 iterations. The stage's make recipe then stopped in the splice, whose name
-lookup missed nets that a session read from DEF writes with escaped brackets. The splice was mended, and the splice,
-the repair pass, the final stage and the GDS were run by hand with the commands that the recipe now has. A repair pass on the spliced DEF then routed again the nets that
-the report names and the held signal nets within 0.3 um of each violation on its layer and the two on either side
-(173 nets), with the rest held. It started from 2,194 violations and stood at 856 and 897 after two iterations, so
-the final database was read from the first routing, with its 12 violations.
+lookup missed nets that a session read from DEF writes with escaped brackets. The splice was mended, and the
+remaining steps were run by hand with the commands that the recipe now has. The repair pass on the spliced DEF
+routed again the nets that the report names and the held signal nets within 0.3 um of each violation, on its layer
+and the two on either side (173 nets), with the rest held. It started from 2,194 violations and stood at 856, 897
+and 706 after three iterations, when it was stopped, so the final database was read from the first routing with
+its 12 violations. The recipe runs the repair pass to its 12th iteration and keeps it only if it leaves fewer.
 
 A trial of plain ``detailed_route`` on the patched database, with every other net keeping its wires (trial C),
 assigned tracks to 372,488 wire pieces, as a routing of the whole design does, and its first iteration ran at the
-pace of a full routing, which is what the 1.0 closure stage does in each round. It was stopped in its first iteration. No trial met DRT-1231.
+pace of a full routing, which is what the 1.0 closure stage does in each round. It was stopped in its first
+iteration. No trial met DRT-1231.
 
 Hold of the patch
 -----------------
@@ -134,11 +136,13 @@ testbench), slack (36 of 36), clocks, crossings, placement, grid, power and IR d
   (``u_regs.cell_1316`` on ``axi_awaddr[2]``), and the patch took the port's own net for the gates that read the
   port, because it followed only buffers named as the flow's port and hold buffers. The ECO stage now follows any
   port buffer. Its patch session alone was run again with the fix (trial E1b): each of the four port nets then
-  connects only its pin and its buffer, the sweep removed 125 cells (both synthesized port buffers stay), and the
-  hold step put cells on three flop inputs. Routing and sign-off of that patch were not run.
+  connects only its pin and its buffer, the sweep removed 125 cells (the synthesized buffers of ``axi_wstrb[2]``
+  and ``axi_wstrb[3]``, which E1's sweep had removed, stay), and the hold step put cells on three flop inputs. The
+  frozen exceptions now list E1b's removed cells. Routing and sign-off of that patch were not run.
 * frozen: ``frozen.except names that match no change: u_regs.eco1_*``. New cells need no exception, and the entry
-  is gone. ``signoff run signoff/twinspot_dof_eco1.toml --only frozen,goals`` on E1's layout then passed frozen. Every kind that the table keeps passed: no 1.0 cell moved, 127 removed and 1 clock sink added, as
-  excepted, with pins, pin order, outline, ports and the supply layers unchanged.
+  is gone. ``signoff run signoff/twinspot_dof_eco1.toml --only frozen,goals`` on E1's layout then passed frozen.
+  Every kind that the table keeps passed: no 1.0 cell moved, 127 removed and 1 clock sink added, as excepted, with
+  pins, pin order, outline, ports and the supply layers unchanged.
 * goals: ``nets_rerouted: 438 (at most 400)``. 316 nets were routed, and sign-off counts 122 more as changed,
   which was not traced.
 * record: ``runs/signoff.csv`` has no row for the level, which the release run of release 1.1 is to write.

@@ -97,8 +97,9 @@ plusargs = ["+test=spaced", "+test=stalls +seed=1"]
 # ready flop on cfg_clk, its gates and the hold cells in front of the changed flops are added. The flop is a new
 # sink of the cfg_clk tree. M8 and M9 carry only the supply grid, since signals and clocks are routed on M2 to M7.
 # The exceptions are the new flop, a new sink of the cfg_clk tree, and the 1.0 write decode that the sweep removes:
-# its 124 synthesized gates by name, and the hold cells in its cones, whose names the 1.0 flow numbers anew in each
-# run. The ECO's other new cells change no start cell and need no exception.
+# its 122 synthesized gates by name, and the hold cells in its cones, whose names the 1.0 flow numbers anew in each
+# run. The ECO's other new cells change no start cell and need no exception. Run E1 also removed the synthesized
+# port buffers u_regs.cell_1336 and u_regs.cell_1346, which the ECO stage now keeps.
 [frozen]
 start = "build/twinspot_dof/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -108,8 +109,8 @@ except = [
   "u_regs.cell_0", "u_regs.cell_10", "u_regs.cell_11", "u_regs.cell_1314", "u_regs.cell_1317", "u_regs.cell_1318",
   "u_regs.cell_1320", "u_regs.cell_1323", "u_regs.cell_1324", "u_regs.cell_1327", "u_regs.cell_1328",
   "u_regs.cell_1331", "u_regs.cell_1332", "u_regs.cell_1333", "u_regs.cell_1334", "u_regs.cell_1335",
-  "u_regs.cell_1336", "u_regs.cell_1338", "u_regs.cell_1339", "u_regs.cell_1340", "u_regs.cell_1341",
-  "u_regs.cell_1343", "u_regs.cell_1344", "u_regs.cell_1345", "u_regs.cell_1346", "u_regs.cell_1347",
+  "u_regs.cell_1338", "u_regs.cell_1339", "u_regs.cell_1340", "u_regs.cell_1341",
+  "u_regs.cell_1343", "u_regs.cell_1344", "u_regs.cell_1345", "u_regs.cell_1347",
   "u_regs.cell_1349", "u_regs.cell_1350", "u_regs.cell_1351", "u_regs.cell_1352", "u_regs.cell_1353",
   "u_regs.cell_1356", "u_regs.cell_1357", "u_regs.cell_1358", "u_regs.cell_1359", "u_regs.cell_1360",
   "u_regs.cell_1361", "u_regs.cell_1362", "u_regs.cell_1363", "u_regs.cell_1364", "u_regs.cell_1365",
@@ -140,7 +141,7 @@ reason = "the ECO registers the AXI write readies: the ready flop joins the cfg_
 figure = "cells_added"
 max = 150
 
-# the 1.0 write decode in u_regs, 124 gates and the hold cells in its cones
+# the 1.0 write decode in u_regs, 122 gates and the hold cells in its cones
 [[goal]]
 figure = "cells_removed"
 max = 150
