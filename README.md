@@ -66,7 +66,9 @@ flow scripts are unchanged, and the RTL and testbench changes are patches in `ec
 has run only on R1's final database (run E1), and its routing left 12 router violations, which sign-off's LVS
 reads as 8 shorts. No release run of 1.1 has been made: a clean `make signoff` of both levels would take about
 8 hours 30 minutes on this machine (1.0 with its sign-off took 6 hours 40 minutes in R1, E1's ECO stage about an
-hour and its sign-off 43 minutes), which does not fit in one working session here.
+hour and its sign-off 43 minutes), which does not fit in one working session here. The targets table above is
+release 1.0's, from R1. E1's figures against R1 are in the record "ECO 1", and `signoff/pending` lists the ECO
+level's misses in E1 with their figures.
 
 The outline is fixed at 218.862 x 109.62 um (52% utilization of the synthesized cells and macros, derived in
 `doc/plan.rst`). The RTL was frozen at commit 3e48ef8 and changed once after the freeze (commit f0bdf1b):
