@@ -114,7 +114,7 @@ Closed:
   and both power ratios (39.61% and 6.36%, as in R1) passed on its layout, and `make handoff` built release 1.1's
   views from it with every read-back passed, the ready ports as clock-to-output arcs among them
 * CI with the ECO level's lock and function checks: 16 passed, 0 failed in 25.8 and 26.9 minutes on commits
-  4b79a77 and 97ad8a1 at 3 threads beside run E1
+  4b79a77 and 97ad8a1 at 3 threads beside run E1, and in 26.4 minutes on 06f2afb at 4 threads
 
 Open:
 
@@ -128,8 +128,8 @@ Open:
   survivors count against the main bench again (27 of 30, 19 of 20)
 * DRT-1231 did not appear in any routing of ECO 1, so its cause in the 1.0 closure stage was not traced there. That
   stage still routes the whole design again in each round (half an hour to 84 minutes a round)
-* CI's 20-minute aim on this slower machine: 25.8 and 26.9 minutes on commits 4b79a77 and 97ad8a1 (30 on
-  0856b4a), about 15 of them in global placement
+* CI's 20-minute aim on this slower machine: 25.8, 26.9 and 26.4 minutes on commits 4b79a77, 97ad8a1 and 06f2afb
+  (30 on 0856b4a), about 15 of them in global placement
 * a full `make signoff` of release 1.0 takes about 6 hours 40 minutes on this machine (2 hours 40 on the last one),
   mostly in detailed routing (110 minutes) and the 1.0 ECO stage's two full routings (84 and 70 minutes)
 * a run does not repeat exactly at the pinned thread count: from placement on the databases of runs F6, F7 and F8
