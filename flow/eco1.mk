@@ -28,31 +28,39 @@ $(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/stamps/patch
 	  --libs $(STD_LIBS_SS) --macro-libs $(SRAM_LIBS_SS) --work $(ECO_BUILD)/compare --out $@,eco_patch)
 	@tail -n 2 $(ECO_BUILD)/logs/eco_patch.out
 
-# The patch and placement run on the release database, the routing in a scratch session of its own, and the final
-# database is read from the patched DEF with the touched nets' routing spliced in. Where the routing leaves
-# violations, a repair pass routes the nets at them again, and its routing is kept only if it leaves fewer.
+# The patch and placement run on the release database, the routing in a scratch session read from the patched
+# DEF with every other net's wiring FIXED, and the final database is read from the patched DEF with the routed
+# nets' wiring spliced in. Where the routing leaves violations, a repair pass routes again the signal nets that
+# the router's report names, with every other net held the same way, and its routing is kept only if it leaves
+# fewer.
 ECO_INPUTS := $(BUILD)/6_final.odb $(BUILD)/regions.tcl $(ECO_BUILD)/patch.tcl flow/eco1.tcl flow/eco1_route.py \
-  flow/eco1_repair.py scripts/def_splice.py flow/eco1_finish.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
+  scripts/def_splice.py flow/eco1_finish.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
 $(ECO_BUILD)/stamps/eco: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS),'NUM_THREADS=$(NUM_THREADS)')
+
+eco_violations = sed -n 's/^eco route: \([0-9]*\) router violations.*/\1/p' $(ECO_BUILD)/logs/$(1).out
 
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/stamps/eco
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	$(call eco_run,ECO_BUILD=$(ECO_BUILD) PATCH=$(ECO_BUILD)/patch.tcl \
 	  $(OPENROAD) -log $(ECO_BUILD)/logs/6_1_patched.log flow/eco1.tcl,6_1_patched)
 	@grep "^eco:" $(ECO_BUILD)/logs/6_1_patched.out
-	$(call eco_run,ECO_BUILD=$(ECO_BUILD) openroad -python -no_splash -exit flow/eco1_route.py,6_2_route)
+	$(call eco_run,ECO_IN=$(ECO_BUILD)/6_1_patched.def ECO_ROUTE=$(ECO_BUILD)/touched_nets.txt ECO_RELEASE=1 \
+	  ECO_CELLS=$(ECO_BUILD)/cells.txt ECO_RELEASED=$(ECO_BUILD)/released_nets.txt ECO_ROUTED=$(ECO_BUILD)/routed_nets.txt \
+	  ECO_OUT=$(ECO_BUILD)/6_2_routed.def ECO_REPORT=$(ECO_BUILD)/reports/6_2_route_drc.rpt \
+	  openroad -python -no_splash -exit flow/eco1_route.py,6_2_route)
 	@grep "^eco route:" $(ECO_BUILD)/logs/6_2_route.out
 	$(call eco_run,$(PYTHON) scripts/def_splice.py --base $(ECO_BUILD)/6_1_patched.def \
-	  --routed $(ECO_BUILD)/6_2_routed.def --nets $(ECO_BUILD)/touched_nets.txt $(ECO_BUILD)/released_nets.txt \
-	  --out $(ECO_BUILD)/6_2_spliced.def,6_2_splice)
+	  --routed $(ECO_BUILD)/6_2_routed.def --nets $(ECO_BUILD)/routed_nets.txt --out $(ECO_BUILD)/6_2_spliced.def,6_2_splice)
 	cp $(ECO_BUILD)/6_2_spliced.def $(ECO_BUILD)/6_3_spliced.def
-	routed=$$(sed -n 's/^eco route: \([0-9]*\) router violations.*/\1/p' $(ECO_BUILD)/logs/6_2_route.out); \
+	routed=$$($(call eco_violations,6_2_route)); \
 	[ -n "$$routed" ] || { echo "eco: no violation count in the routing log"; exit 1; }; \
 	if [ "$$routed" != 0 ]; then \
-	  $(call eco_run,ECO_BUILD=$(ECO_BUILD) openroad -python -no_splash -exit flow/eco1_repair.py,6_3_repair); \
-	  grep "^eco repair:" $(ECO_BUILD)/logs/6_3_repair.out; \
-	  repaired=$$(sed -n 's/^eco repair: \([0-9]*\) router violations.*/\1/p' $(ECO_BUILD)/logs/6_3_repair.out); \
+	  $(call eco_run,ECO_IN=$(ECO_BUILD)/6_2_spliced.def ECO_ROUTE= ECO_VIOLATIONS=$(ECO_BUILD)/reports/6_2_route_drc.rpt \
+	    ECO_ROUTED=$(ECO_BUILD)/repaired_nets.txt ECO_OUT=$(ECO_BUILD)/6_3_repaired.def \
+	    ECO_REPORT=$(ECO_BUILD)/reports/6_3_repair_drc.rpt openroad -python -no_splash -exit flow/eco1_route.py,6_3_repair); \
+	  grep "^eco route:" $(ECO_BUILD)/logs/6_3_repair.out; \
+	  repaired=$$($(call eco_violations,6_3_repair)); \
 	  [ -n "$$repaired" ] || { echo "eco: no violation count in the repair log"; exit 1; }; \
 	  if [ "$$repaired" -lt "$$routed" ]; then \
 	    $(call eco_run,$(PYTHON) scripts/def_splice.py --base $(ECO_BUILD)/6_2_spliced.def \

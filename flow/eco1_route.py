@@ -1,14 +1,28 @@
-# Routing of the nets that ECO 1 touched, with every other net held. The router moves neighbouring wires and clock
-# trunks even when they are fixed, so in this scratch session every other signal and clock net becomes a special
-# net whose shapes are special wires, which the router treats as obstructions. The session reads the patched DEF,
-# because making nets special on a database read from .odb crashes. Only the routed nets' routing is taken back,
-# by scripts/def_splice.py.
+# Routing of the nets that ECO 1 touched, with every other net held as FIXED wiring.
 #
-# A held wire that crosses a new cell on M1 to M3 blocks the cell's pins: in trial A1, with every such wire held,
-# 40 shorts at the new cells' pins and at the clock-gate enables were left after 12 iterations. The signal nets of
-# such wires are therefore routed again with the touched ones. Releasing every held net near the violations instead
-# (trial A2, 579 nets) made 4,818 violations that did not fall below 1,900. Violations left after the last
-# iteration are reported, and the database is written for sign-off to judge.
+# Why FIXED and not special wires: the router never rips up a net whose wiring is FIXED, and it times its first
+# iterations incrementally, routing only nets that have no wires. Held nets stay ordinary nets, so the router's
+# own checker judges every rule between them and the routed nets. Held as special wires (run E1), they hid the
+# corner-spacing and end-of-line rules: drt::check_drc over the ECO window (x 84 to 140 um, y 88 to 116 um) read 18
+# markers on E1's routed session with the held nets special and 167 on the same wiring with every net ordinary,
+# and sign-off read 155 rule violations, each between a routed and a held net.
+#
+# The session reads a copy of the DEF whose held nets say FIXED. The nets to route lose their wires and get guides
+# from the global router; a held net gets none, since the global router skips nets that have wires, and any it
+# had would be dropped. Held nets far from every routed guide become special wires, which the router reads
+# faster, since no routed wire comes near them. After routing, each held net's wiring is compared with what it
+# was, and a held net that changed fails the step.
+#
+# Usage: openroad -python -no_splash -exit flow/eco1_route.py
+#   ECO_IN      DEF to route (the patched DEF, or a spliced one to repair)
+#   ECO_ROUTE   files of net names to route, separated by spaces; their wires are removed first
+#   ECO_OUT     DEF written after routing
+#   ECO_REPORT  the router's violation report
+#   ECO_RELEASE 1 to route also the held signal nets whose M1 to M3 shapes cross a cell added by the ECO
+#               (ECO_CELLS)
+#   ECO_VIOLATIONS  a router report whose violations' signal nets are routed again too (the repair pass)
+#   ECO_ROUTED  written: every net that this step routed, for scripts/def_splice.py
+import hashlib
 import os
 import re
 import sys
@@ -17,11 +31,44 @@ import time
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'scripts'))
+from def_splice import net_entries  # noqa: E402
+
 platform = os.environ['PLATFORM']
-eco = os.environ['ECO_BUILD']
+source = os.environ['ECO_IN']
+route_files = os.environ['ECO_ROUTE'].split()
+out = os.environ['ECO_OUT']
+report = os.environ['ECO_REPORT']
+release = os.environ.get('ECO_RELEASE', '0') == '1'
 threads = int(os.environ.get('NUM_THREADS', '8'))
-iterations = 16
+iterations = int(os.environ.get('ECO_ITERATIONS', '16'))
 grid = 1000
+
+
+def fail(message):
+    print(f'eco route: FAIL {message}')
+    sys.exit(1)
+
+
+def plain(name):
+    return name.replace('\\', '')
+
+
+to_route = set()
+from_report = set()
+for path in route_files:
+    with open(path) as handle:
+        to_route |= {plain(name) for name in handle.read().split()}
+if os.environ.get('ECO_VIOLATIONS'):
+    with open(os.environ['ECO_VIOLATIONS']) as handle:
+        named = re.findall(r'^\s*srcs:(.*)$', handle.read(), re.M)
+    if not named:
+        fail(f'no violations read from {os.environ["ECO_VIOLATIONS"]}')
+    for sources in named:
+        from_report |= {plain(source[4:]) for source in sources.split() if source.startswith('net:')}
+    from_report -= {'VDD', 'VSS'}
+if not to_route and not from_report:
+    fail('no nets to route')
 
 tech = Tech()
 tech.readLef(f'{platform}/lef/asap7_tech_1x_201209.lef')
@@ -29,61 +76,9 @@ for vt in ('L', 'R', 'SL'):
     tech.readLef(f'{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef')
 for macro in ('fakeram_256x128', 'fakeregfile_64x64'):
     tech.readLef(f'{platform}/lef/{macro}.lef')
-design = Design(tech)
-design.readDef(f'{eco}/6_1_patched.def')
-block = design.getBlock()
-design.evalTclString(f'set_thread_count {threads}')
-
-with open(f'{eco}/touched_nets.txt') as handle:
-    touched = set(handle.read().split())
-released = set()
-routed_names = set(touched)
-
-# Held nets whose shapes on M1 to M3 cross a new cell's outline block its pins, so they are routed with it.
-pin_layers = {'M1', 'V1', 'M2', 'V2', 'M3'}
-footprints = {}
-with open(f'{eco}/cells.txt') as handle:
-    for line in handle:
-        kind, name, *rest = line.split()
-        if kind != 'added':
-            continue
-        inst = block.findInst(name)
-        box = inst.getBBox()
-        for gx in range(box.xMin() // grid, box.xMax() // grid + 1):
-            for gy in range(box.yMin() // grid, box.yMax() // grid + 1):
-                footprints.setdefault((gx, gy), []).append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
 
 
-def crosses_footprint(layer, x0, y0, x1, y1):
-    if layer.getName() not in pin_layers:
-        return False
-    for gx in range(x0 // grid, x1 // grid + 1):
-        for gy in range(y0 // grid, y1 // grid + 1):
-            for fx0, fy0, fx1, fy1 in footprints.get((gx, gy), ()):
-                if x0 < fx1 and fx0 < x1 and y0 < fy1 and fy0 < y1:
-                    return True
-    return False
-
-
-# held nets as special wires
-started = time.time()
-held = 0
-shapes = 0
-unrouted = []
-for net in block.getNets():
-    if net.getSigType() in ('POWER', 'GROUND') or net.isSpecial():
-        continue
-    name = net.getName()
-    wire = net.getWire()
-    if name in routed_names:
-        if wire is not None:
-            odb.dbWire_destroy(wire)
-        continue
-    if wire is None:
-        if len(net.getITerms()) + len(net.getBTerms()) > 1:
-            unrouted.append(name)
-        continue
-    clock = net.getSigType() == 'CLOCK'
+def wire_boxes(wire):
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
@@ -96,39 +91,186 @@ for net in block.getNets():
                 via = shape.getTechVia() or shape.getVia()
                 x, y = shape.getViaXY()
                 for box in via.getBoxes():
-                    boxes.append((box.getTechLayer(), x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+                    boxes.append((box.getTechLayer().getName(), x + box.xMin(), y + box.yMin(), x + box.xMax(),
+                                  y + box.yMax()))
             else:
-                boxes.append((shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
-    if not clock and any(crosses_footprint(*box) for box in boxes):
-        odb.dbWire_destroy(wire)
-        released.add(name)
+                boxes.append((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(),
+                              shape.yMax()))
+    return boxes
+
+
+# the DEF copy with the held nets' wiring FIXED
+started = time.time()
+text = open(source).read()
+entries, order, start, end = net_entries(text, source)
+fixed = 0
+for key in order:
+    entry = entries[key]
+    # Clock nets named in a violation stay held: the signal net beside them is routed again.
+    if plain(key) in from_report and '+ USE CLOCK' not in entry:
+        to_route.add(plain(key))
+    if plain(key) in to_route:
+        continue
+    if '+ ROUTED' in entry:
+        entries[key] = entry.replace('+ ROUTED', '+ FIXED', 1)
+        fixed += 1
+    elif '+ FIXED' in entry or '+ COVER' in entry or '+ SHIELD' in entry:
+        fail(f'net {key} has wiring of a kind that this step does not hold')
+held_def = f'{os.path.splitext(out)[0]}_held.def'
+with open(held_def, 'w') as handle:
+    handle.write(text[:start.end()] + ''.join(entries[key] for key in order) + text[end.start():])
+del text, entries
+
+design = Design(tech)
+design.readDef(held_def)
+block = design.getBlock()
+design.evalTclString(f'set_thread_count {threads}')
+
+released = set()
+if release:
+    # A held wire that crosses a new cell on M1 to M3 blocks the cell's pins (trial A1: 40 shorts left with every
+    # such wire held), so its net is routed again with the touched ones. Its wires go below, and a net read with
+    # FIXED wiring whose wires are gone before the router reads the database is routed like any other.
+    pin_layers = {'M1', 'V1', 'M2', 'V2', 'M3'}
+    footprints = {}
+    with open(os.environ['ECO_CELLS']) as handle:
+        for line in handle:
+            kind, name, *rest = line.split()
+            if kind != 'added':
+                continue
+            inst = block.findInst(name)
+            if inst is None:
+                fail(f'added cell {name} is not in {source}')
+            box = inst.getBBox()
+            for gx in range(box.xMin() // grid, box.xMax() // grid + 1):
+                for gy in range(box.yMin() // grid, box.yMax() // grid + 1):
+                    footprints.setdefault((gx, gy), []).append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+    def crosses(layer, x0, y0, x1, y1):
+        if layer not in pin_layers:
+            return False
+        for gx in range(x0 // grid, x1 // grid + 1):
+            for gy in range(y0 // grid, y1 // grid + 1):
+                for fx0, fy0, fx1, fy1 in footprints.get((gx, gy), ()):
+                    if x0 < fx1 and fx0 < x1 and y0 < fy1 and fy0 < y1:
+                        return True
+        return False
+
+    for net in block.getNets():
+        if net.getSigType() in ('POWER', 'GROUND', 'CLOCK') or net.isSpecial():
+            continue
+        name = plain(net.getName())
+        wire = net.getWire()
+        if name in to_route or wire is None:
+            continue
+        if any(crosses(*box) for box in wire_boxes(wire)):
+            released.add(name)
+    with open(os.environ['ECO_RELEASED'], 'w') as handle:
+        handle.write(''.join(f'{name}\n' for name in sorted(released)))
+to_route |= released
+with open(os.environ['ECO_ROUTED'], 'w') as handle:
+    handle.write(''.join(f'{name}\n' for name in sorted(to_route)))
+
+held = {}
+missing = []
+for net in block.getNets():
+    if net.getSigType() in ('POWER', 'GROUND') or net.isSpecial():
+        continue
+    name = plain(net.getName())
+    wire = net.getWire()
+    if name in to_route:
+        if wire is not None:
+            odb.dbWire_destroy(wire)
+        continue
+    if wire is None:
+        if len(net.getITerms()) + len(net.getBTerms()) > 1:
+            missing.append(name)
+        continue
+    held[name] = hashlib.sha1(repr(sorted(wire_boxes(wire))).encode()).hexdigest()
+if missing:
+    fail(f'{len(missing)} held nets have no wires: {" ".join(missing[:10])}')
+found = {plain(net.getName()) for net in block.getNets()}
+absent = sorted(to_route - found)
+if absent:
+    fail(f'{len(absent)} nets to route are not in {source}: {" ".join(absent[:10])}')
+print(f'eco route: {len(held)} nets held as FIXED wiring ({fixed} entries), {len(to_route)} to route '
+      f'({len(released)} released), in {time.time() - started:.0f} s')
+
+design.evalTclString('set_routing_layers -signal M2-M7 -clock M4-M7')
+design.evalTclString(f'global_route -congestion_iterations 30 -allow_congestion '
+                     f'-congestion_report_file {os.path.splitext(report)[0]}_congestion.rpt')
+# Held nets far from every routed net's guides cannot meet a routed wire, so they become special nets whose
+# shapes are special wires, which the router reads as plain obstructions: as FIXED nets each router worker
+# builds them anew, and in trial F2, with all 52,866 held nets FIXED, one iteration took 12 minutes and 20 GB at
+# seven threads. Held nets with a shape within the margin of a routed net's guide stay FIXED ordinary nets, so
+# the router judges every rule against them.
+margin = 3000
+tile = 2000
+near_tiles = set()
+dropped = 0
+for net in block.getNets():
+    name = plain(net.getName())
+    if name in held:
+        for guide in list(net.getGuides()):
+            odb.dbGuide_destroy(guide)
+            dropped += 1
+    elif name in to_route:
+        for guide in net.getGuides():
+            box = guide.getBox()
+            for tx in range((box.xMin() - margin) // tile, (box.xMax() + margin) // tile + 1):
+                for ty in range((box.yMin() - margin) // tile, (box.yMax() + margin) // tile + 1):
+                    near_tiles.add((tx, ty))
+if not near_tiles:
+    fail('the global router gave the nets to route no guides')
+layer_of = {layer.getName(): layer for layer in block.getTech().getLayers()}
+
+
+def near(box):
+    _, x0, y0, x1, y1 = box
+    return any((tx, ty) in near_tiles for tx in range(x0 // tile, x1 // tile + 1)
+               for ty in range(y0 // tile, y1 // tile + 1))
+
+
+far = {}
+for net in block.getNets():
+    name = plain(net.getName())
+    if name not in held:
+        continue
+    wire = net.getWire()
+    boxes = wire_boxes(wire)
+    if any(near(box) for box in boxes):
         continue
     swire = odb.dbSWire_create(net, 'ROUTED')
     for layer, x0, y0, x1, y1 in boxes:
-        odb.dbSBox_create(swire, layer, x0, y0, x1, y1, 'NONE')
-    shapes += len(boxes)
+        odb.dbSBox_create(swire, layer_of[layer], x0, y0, x1, y1, 'NONE')
     odb.dbWire_destroy(wire)
     net.setSpecial()
-    held += 1
-print(f'eco route: {held} nets held as {shapes} special shapes in {time.time() - started:.0f} s')
-if unrouted:
-    print(f'eco route: FAIL {len(unrouted)} held nets have no wires: {" ".join(unrouted[:10])}')
-    sys.exit(1)
-
-routed_names = touched | released
-with open(f'{eco}/released_nets.txt', 'w') as handle:
-    handle.write(''.join(f'{name}\n' for name in sorted(released)))
-routed = [name for name in routed_names if block.findNet(name) is not None]
-print(f'eco route: {len(routed)} nets to route ({len(touched)} touched, {len(released)} released)')
-report = f'{eco}/reports/6_2_route_drc.rpt'
-design.evalTclString('set_routing_layers -signal M2-M7 -clock M4-M7')
-design.evalTclString(f'global_route -congestion_iterations 30 -allow_congestion '
-                     f'-congestion_report_file {eco}/reports/6_2_route_congestion.rpt')
+    far[name] = sorted(boxes)
+print(f'eco route: {dropped} guides of held nets dropped; {len(held) - len(far)} held nets within '
+      f'{margin / 1000:.1f} um of a routed guide stay FIXED, {len(far)} become special wires')
 design.evalTclString(f'detailed_route -output_drc {report} -drc_report_iter_step 5 -droute_end_iter {iterations} '
                      f'-verbose 1')
-design.evalTclString(f'write_def {eco}/6_2_routed.def')
 
-# violations left
+changed = []
+for net in block.getNets():
+    name = plain(net.getName())
+    if name in far:
+        boxes = sorted((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                       for swire in net.getSWires() for box in swire.getWires())
+        if boxes != far[name]:
+            changed.append(name)
+        continue
+    if name not in held:
+        continue
+    wire = net.getWire()
+    signature = hashlib.sha1(repr(sorted(wire_boxes(wire))).encode()).hexdigest() if wire is not None else None
+    if signature != held[name]:
+        changed.append(name)
+design.evalTclString(f'write_def {out}')
+if not os.path.exists(report):
+    fail(f'the router wrote no report {report}')
 with open(report) as handle:
     violations = len(re.findall(r'^\s*violation type:', handle.read(), re.M))
-print(f'eco route: {violations} router violations left after {iterations} iterations')
+if changed:
+    fail(f'{len(changed)} held nets changed their wiring: {" ".join(changed[:10])}')
+print(f'eco route: {violations} router violations left after {iterations} iterations, no held net changed')
