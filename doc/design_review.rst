@@ -187,7 +187,9 @@ testbench's ``+test=`` runs, the reference model's own tests, the flow's stages 
        closure stage routes every signal net again. The north band's wires and both clock trunks would change,
        against 4.0 ps of hold at FF and 0.05 mW of quarter-load margin.
      - minor
-     - Only the touched nets are routed, in a session in which every other net is held as special wires. The new
+     - Only the touched nets are routed, in a session in which every other net is held as FIXED wiring, which the
+       router does not rip up and checks every rule against (held as special wires in run E1, it missed
+       corner-spacing and end-of-line rules against them). The new
        ``cfg_clk`` sink and the added and removed cells are listed under the ``[frozen]`` table's exceptions, and
        timing, skew and both power ratios are measured again on the ECO's layout.
      - sign-off's ``frozen`` check with its figures (cells added, removed and moved, nets rerouted) and the ECO
