@@ -297,3 +297,20 @@ signed off.
   on its layout.
 * DR-28 is met on the RTL: runs ``commit`` and ``core_reset`` pass on the patched RTL and fail on a copy with a
   ``PENDING`` term.
+
+Status after run E1c
+--------------------
+
+Run E1c made ECO 1 again on run R1's final database, with the routing step that holds every other net as FIXED
+wiring (record "ECO 1"). It is not a release run. Its sign-off read ``SIGNOFF OPEN`` with only ``record`` open,
+which the release run of release 1.1 writes.
+
+* DR-25 and DR-28 stand as after run E1; gate-level simulation of E1c's final netlist passed the ECO level's runs
+  (24 of 24 items).
+* DR-26 is met on E1c: equivalence with the resynthesized patched RTL passed (6 of 6 items).
+* DR-27 is met on E1c's layout: 315 nets were routed (170 touched and 145 held nets that cross the new cells), and
+  a repair pass two more, with every other net's wiring unchanged, which the routing step checks itself. Sign-off
+  read no routing, DRC or LVS violation, no 1.0 cell moved, pins, outline and clock tree kept but for the new
+  sink, and 437 nets rerouted under its goal of 480; setup +9.2 ps at SS, hold +1.9 ps at FF (R1 +4.0, for the
+  port budget's reference register, as the record explains), clock skew 76.9 ps and both power ratios as in R1
+  (39.61% and 6.36%).

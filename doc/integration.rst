@@ -401,9 +401,11 @@ Hand-off views
 does the same for release 1.0 into ``build/twinspot_dof/handoff``. Release 1.1's read-backs also check that the
 timing models give ``axi_awready`` and ``axi_wready`` clock-to-output arcs from the rising edge of ``cfg_clk`` alone.
 That check fails on release 1.0's models, where both ports have combinational arcs from ``axi_awvalid``. Release
-1.1's views so far come from run E1's database, which passed every read-back (879 pins, 52,494 cells linked at SS,
-both ready ports timed from ``cfg_clk`` alone) but is not signed off, because its routing left violations (record
-"ECO 1"). The figures below are release 1.0's. On run R1's final database, by that run's own ``make handoff``, every read-back
+1.1's views so far come from run E1c's database, which passed every read-back (879 signal pins, 52,495 cells linked
+at SS, both ready ports timed from the rising edge of ``cfg_clk`` alone in the SS and FF models, both SDCs read
+with no message, every loaded net annotated in each SPEF). Its sign-off read every check passed but ``record``,
+which only the release run of release 1.1 writes, so these are views of a layout that no release run has made yet
+(record "ECO 1"). The figures below are release 1.0's. On run R1's final database, by that run's own ``make handoff``, every read-back
 passed: the abstract with 879 signal pins on their edges and layers, the netlist with 52,489 cells linked at SS,
 both timing models with the 879 ports, both SDCs read with no message, and each SPEF with every loaded net
 annotated. ``make handoff-check`` runs the read-backs, after writing any view that is out

@@ -228,9 +228,9 @@ What is not run yet
 -------------------
 
 The ECO level's gate-level simulation passed all 24 items on the ECO's final netlist and on the resynthesized
-netlist in the sign-off run of run E1, and the scan shift simulation and four-state reset check passed on E1's
-final netlist (chain 15 with 587 flops, the new flop among them). E1 is not a release run: it started from run
-R1's database, and its layout is not signed off (record "ECO 1").
+netlist in the sign-off runs of runs E1 and E1c, and the scan shift simulation and four-state reset check passed on
+both final netlists (chain 15 with 587 flops, the new flop among them). Neither is a release run: both started from
+run R1's database, and the release run of release 1.1 has not finished (record "ECO 1").
 
 Gate-level simulation and the checks that need a routed layout passed in the release run's sign-off, run R1 from an
 empty build folder (``gatesim`` 24 of 24 items, and the scan shift simulation and four-state reset check on its

@@ -201,7 +201,7 @@ design.evalTclString(f'global_route -congestion_iterations 30 -allow_congestion 
                      f'-congestion_report_file {os.path.splitext(report)[0]}_congestion.rpt')
 # Held nets far from every routed net's guides cannot meet a routed wire, so they become special nets whose
 # shapes are special wires, which the router reads as plain obstructions: as FIXED nets each router worker
-# builds them anew, and in trial F2, with all 52,866 held nets FIXED, one iteration took 12 minutes and 20 GB at
+# builds them anew, and in trial H2, with all 52,866 held nets FIXED, one iteration took 12 minutes and 20 GB at
 # seven threads. Held nets with a shape within the margin of a routed net's guide stay FIXED ordinary nets, so
 # the router judges every rule against them.
 margin = 3000

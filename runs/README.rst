@@ -390,6 +390,60 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 12 router violations; sign-off 155 rule violations, 50 DRC markers, 8 shorts
      - 7,175.0 um2
      - ``eco1.rst``
+   * - H1
+     - 8213ff6's routing script before its commit, on E1's spliced layout
+     - ECO 1 repair trial: E1's routed nets keep their wires, every other net FIXED; stopped at once (DRT-0626,
+       no guides)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``eco1.rst``
+   * - H2
+     - as H1, on E1b's patched layout
+     - ECO 1 routing trial: touched nets and 145 held nets that cross new cells, every other net FIXED; stopped
+       in its second iteration
+     - 
+     - 
+     - 
+     - 
+     - 1,418 router violations after the first iteration
+     - 
+     - ``eco1.rst``
+   * - H3
+     - 8213ff6's routing script, on E1b's patched layout
+     - ECO 1 routing trial: as H2, held nets far from every routed guide as special wires
+     - 
+     - 
+     - 
+     - 
+     - 1 router violation after 16 iterations
+     - 
+     - ``eco1.rst``
+   * - E1c
+     - 8213ff6 at 7 threads, on R1's final database; sign-off with da61eff's configuration
+     - ``make eco1`` and ``make eco1-gds``, then ``signoff run signoff/twinspot_dof_eco1.toml``: ``SIGNOFF OPEN``,
+       29 passed, only ``record`` open; every project check on the layout passed
+     - +9.2 ps (sign-off, SS)
+     - 0
+     - +1.9 ps (sign-off, FF)
+     - 
+     - 0 router violations, 0 judged DRC markers, LVS clean
+     - 7,175.0 um2
+     - ``eco1.rst``
+   * - R2
+     - a clean clone of ad585b4 with an empty build folder, 12 threads
+     - ``make signoff RECORD=1``, the release run of release 1.1, started at 17:17 UTC on 2026-12-27; not finished
+       when this session landed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - W1
      - 259049b
      - power ratios on P3's synthesized netlist

@@ -1,5 +1,5 @@
-ECO 1: registered write readies (runs A1 to A3, E1 and E1b)
-===========================================================
+ECO 1: registered write readies (runs A1 to A3, E1, E1b, H1 to H3 and E1c)
+==========================================================================
 
 ECO 1 makes release 1.1 from the release 1.0 database. Every run here started from run R1's final database (the
 release run of release 1.0, record "Release run"), copied into a cache folder, so the 1.0 stages were not built
@@ -151,71 +151,197 @@ The project's checks on E1's layout passed: the scan shift simulation (``PASS 6_
 longest 587``, chain 15 one flop longer), the four-state reset check, the final report (west region 57.46%) and both
 power ratios.
 
-E1 against R1
--------------
+E1 and E1c against R1
+---------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 28 28
+   :widths: 40 20 20 20
 
    * - figure (sign-off unless named)
      - R1, release 1.0
      - E1, ECO 1
+     - E1c, ECO 1
    * - setup at SS, ``func``
+     - +9.2 ps
      - +9.2 ps
      - +9.2 ps
    * - hold at SS, TT, FF
      - +21.8, +11.8, +4.0 ps
      - +21.8, +11.8, +1.9 ps
+     - +21.8, +11.8, +1.9 ps
    * - setup in ``shift`` at SS, TT, FF
      - +677.9, +831.9, +920.2 ps
      - +678.7, +832.3, +920.8 ps
+     - +678.8, +832.5, +920.7 ps
    * - clock skew
      - 76.9 ps
      - 77.1 ps
-   * - port skew at SS, ``core_clk`` and ``cfg_clk``
-     - 35.9 and 12.0 ps
-     - 35.8 and 12.0 ps
-   * - clock-pin slew at TT
+     - 76.9 ps
+   * - port skew at SS
+     - 35.9 ps
+     - 35.8 ps
+     - 36.0 ps
+   * - clock-pin slew
+     - 44.0 ps
      - 44.0 ps
      - 44.0 ps
    * - power in the workload window at TT
      - 43.2 mW
      - 43.2 mW
+     - 43.2 mW
    * - full, quarter and idle standard-cell power (project's script)
      - 11.74, 4.65, 0.747 mW
      - 11.74, 4.65, 0.746 mW
+     - 11.74, 4.65, 0.746 mW
    * - quarter-load and idle ratios
+     - 39.61%, 6.36%
      - 39.61%, 6.36%
      - 39.61%, 6.36%
    * - IR drop, VDD
      - 1.30%
      - 1.30%
+     - 1.30%
    * - placed standard cells
      - 52,481
      - 52,486
+     - 52,487
    * - cells added, removed, moved
      - 
      - 132, 127, 0
+     - 131, 125, 0
    * - nets rerouted
      - 
      - 438
+     - 437
    * - router violations, DRC markers, LVS shorts
      - 0, 0, 0
      - 155, 50, 8
+     - 0, 0, 0
 
-The worst hold path at FF is the same in both, ``pix_out_ready`` to ``u_output.pix_out_valid``, in the east region
-far from the change, and it lost 2.1 ps. Its nets were not routed by the ECO. The cause was not traced. The new
-flop's clock arrives 12 ps after the mean of the ``cfg_clk`` port registers at SS, within the bar of 125 ps.
+The worst hold path at FF is the same in all three, ``pix_out_ready`` to ``u_output.pix_out_valid``, in the east
+region far from the change, and it lost 2.1 ps in E1 and E1c alike. Its cells and nets are the same in R1 and E1c;
+what moved is the port's budget. Sign-off counts an input's delay from the register at the mean clock arrival,
+and its FF timing report names that register as the budget's reference pin: ``u_through.stage_1_data[17]`` in R1,
+``lane_1.u_row_lane_1.channels[2].u_forward.y[5]`` in E1c. The mean ``core_clk`` arrival at FF moved from 289.8 to
+290.0 ps, the reference changed to a register whose early clock arrives 1.9 ps sooner (266.9 against 269.0 ps in
+the hold path), and the port's data reaches the flop 1.9 ps sooner. Why the mean moved by 0.2 ps was not traced:
+the ECO adds no ``core_clk`` sink, and the load that the path report shows on the ``core_clk`` port is 9.03 fF in
+E1c against 8.81 fF in R1. The new flop's clock arrives 12 ps after the mean of the ``cfg_clk`` port registers at SS
+(E1), within the bar of 125 ps.
+
+Why sign-off read what the router did not
+-----------------------------------------
+
+E1's router left 12 violations, and sign-off read 155. Every one of the 155 is between a routed net and a held one
+(121 corner spacing on M2 to M5, 18 end-of-line keep-out, 4 end-of-line spacing, 9 shorts, 2 metal spacing and one
+cut spacing). A probe ran the router's own checker, ``drt::check_drc``, over the ECO window (x 84 to 140 um, y 88 to
+116 um) on two views of the same wiring: E1's routing session, with the held nets as special wires, read 18
+markers; E1's final DEF, with every net an ordinary net, read 167. The router does not judge corner spacing or
+end-of-line rules between its wires and special wires, so it routed against the held nets blind to those rules.
+The sign-off tool's closing notes describe the special-wire holding for an ECO from another kit (sky130hd).
+
+The router's source gives another way to hold them: it never rips up a net whose wiring is FIXED, and while any
+FIXED net is present its first iterations route only the nets that have no wires. A FIXED net stays an ordinary
+net, so every rule is judged against it.
+
+Trials H1 to H3 (FIXED holding)
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - trial
+     - what was held and routed
+     - result
+   * - H1
+     - E1's spliced layout with its 316 routed nets keeping their wires, every other net FIXED, to repair them
+     - stopped at once with ``[ERROR DRT-0626] Guide loading failed`` after ``Number of guides: 0``: the global
+       router skips nets that have wires, and the router repairs only nets with guides
+   * - H2
+     - E1b's patch, its 170 touched nets and the 145 held nets that cross a new cell routed, all 52,866 other
+       nets FIXED, 7 threads
+     - 1,418 violations after the first iteration, which took 12 minutes 36 seconds and 20 GB; stopped in its
+       second iteration for its speed
+   * - H3
+     - as H2, with the 46,083 held nets that have no shape within 3 um of a routed net's guide made special and
+       the other 6,783 held nets FIXED
+     - 1418, 91, 34, 1, 1, 1, 1, 1, 1, 1: one short left after 16 iterations (21 minutes 45 seconds, 14.2 GB at
+       most), no held net's wiring changed
+
+H3's first iteration equals H2's (1,418 violations), and took 8 minutes 19 seconds. The violation left::
+
+    violation type: Short
+        srcs: net:eco1_net_114 net:net5143
+        bbox = (92.2770, 98.3680) - (92.4350, 98.4000) on Layer M6
+
+``flow/eco1_route.py`` now routes this way (commit 8213ff6), and its repair pass routes again the signal nets that
+the report names, held ones among them, with the rest held the same way.
+
+Run E1c
+-------
+
+Run E1c (called E2 in the messages of commits da61eff and ad585b4) is ``make eco1 eco1-gds NUM_THREADS=7`` at
+commit 8213ff6 on R1's database. Its patch session's lines are E1b's, and its patched DEF equals E1b's line for
+line (apart from the header)::
+
+    eco: 128 cells added by the patch
+    eco: 125 cells swept
+    eco: window 113.821 103.383 135.441 113.97 um, 635 fill cells cleared
+    eco: hold cell u_regs.eco1_hold_08326 on u_regs.bresp_error$_SDFFE_PN0P_/D, -19.5 ps before
+    eco: hold cell u_regs.eco1_hold_18327 on u_regs.write_response$_SDFFE_PN0P_/D, 2.1 ps before
+    eco: hold cell u_regs.eco1_hold_28328 on u_regs.write_ready$_SDFF_PN0_/D, -23.0 ps before
+    eco: 0 cells of the 1.0 database moved
+    eco: 170 touched nets, wires cleared on 39
+
+Its routing wrote a DEF that equals H3's line for line (both at 7 threads), and the repair pass routed the two
+nets of the short::
+
+    eco route: 52866 nets held as FIXED wiring (53011 entries), 315 to route (145 released), in 48 s
+    eco route: 0 guides of held nets dropped; 6783 held nets within 3.0 um of a routed guide stay FIXED, 46083 become special wires
+    eco route: 1 router violations left after 16 iterations, no held net changed
+    eco route: 53179 nets held as FIXED wiring (53179 entries), 2 to route (0 released), in 26 s
+    eco route: 0 guides of held nets dropped; 3983 held nets within 3.0 um of a routed guide stay FIXED, 49196 become special wires
+    eco route: 0 router violations left after 16 iterations, no held net changed
+
+The repair pass read 58, 14, 5, 3, 3, 1, 1 and then 0 violations, in 17 minutes 26 seconds. The stage ran from
+15:50 to 16:47 UTC. The flow's own final report, with ``scan_en`` free, read setup -5.5 ps at SS on ``scan_en``
+paths (R1's final report read -3.8 ps on the same kind of path, and sign-off times ``scan_en`` in the ``shift``
+mode), and hold +21.8 ps at SS and +4.3 ps at FF.
+
+Sign-off of run E1c
+-------------------
+
+``signoff run signoff/twinspot_dof_eco1.toml -j 8`` on E1c's layout, at commit da61eff, took 25 minutes::
+
+    SIGNOFF OPEN twinspot_dof_eco1 (not signed off): 29 passed; open: record; not applicable: antenna, rebuilt, levels, faults
+
+Every check passed but ``record``: routing (0 rule violations), drc (0 markers), lvs, electrical (the port buffers
+included), frozen (11 of 11), goals (6 of 6: 131 cells added, 125 removed, 0 moved, 437 nets rerouted), equiv,
+gatesim, bench, coverage, mutants, slack, clocks, power and IR drop. ``record`` is open because
+``runs/signoff.csv`` has no row for the level: the release run writes it. The goal of nets rerouted was raised from
+400 to 480 before this run, with its reason in the configuration: sign-off counts a removed net as rerouted,
+which the first figure left out (E1's 438 were 179 changed, 132 new and 127 removed nets, read by comparing the
+start and final DEF that the frozen check writes). The project's checks on E1c's layout passed: scan shift
+(``PASS 6_final.v, 16 chains, 5832 flops, longest 587, 1238 shift cycles``), the four-state reset check, the final
+report (west region 57.46%) and both power ratios (39.61% and 6.36%). ``make handoff`` on E1c built the views and
+passed every read-back.
+
+DRT-1231
+--------
+
+No trial met DRT-1231, so its cause in the 1.0 closure stage was not traced from a pin here. The sign-off tool's
+closing notes now describe it as a pin without an access point on nets that an ECO did not touch, cured by
+destroying those nets' wires too. The ECO stage routes only what it touched, so it does not need that cure.
 
 What failed or was not run
 --------------------------
 
-* The routing of E1 is not clean, so release 1.1 is not signed off. Three methods were tried (A1, A2, A3 and E1's
-  repair pass), and none cleared every violation with the other nets held.
-* The fix of the port nets was run only through the patch session. A run of the ECO stage takes about an hour
-  here, and its sign-off 43 minutes.
-* ``make handoff`` built release 1.1's views from E1's database and every read-back passed (879 pins, 52,494
-  cells linked at SS, both ready ports timed from the rising edge of ``cfg_clk`` alone in the SS and FF models).
-  They are views of a layout that is not signed off.
-* No release run of release 1.1 was made.
+* Release 1.1 is not signed off: its release run, one ``make signoff RECORD=1`` from a clean checkout with an empty
+  build folder, takes about 8.5 hours here (R1's 1.0 part alone took 6 hours 40 minutes) and does not fit in a
+  session. Run R2 started it at 17:17 UTC on 2026-12-27 in a clean clone of ad585b4; this record has no result
+  of it.
+* E1c ran on R1's database, and its sign-off reads the ECO level open on ``record`` alone.
+* E1's routing was not clean (155 rule violations), for the cause above; A1, A2, A3 and E1's repair pass, all with
+  special-wire holding, did not clear it.

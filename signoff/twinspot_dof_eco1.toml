@@ -153,7 +153,7 @@ max = 0
 
 # Sign-off counts a net as rerouted if its wiring changed, if it is new, or if it is gone. The ECO routes the nets
 # of the changed cells (E1 173, E1b 170; up to 180) and the held nets that cross a new cell on M1 to M3 (E1 143,
-# E2 145; up to 150), and the sweep removes the output net of each removed cell (up to 150, as cells_removed).
+# E1c 145; up to 150), and the sweep removes the output net of each removed cell (up to 150, as cells_removed).
 # The first figure of this goal, 400, left the removed nets out: E1's 438 were 179 changed, 132 new and 127 gone
 # nets, read by comparing the start and final DEF that sign-off's frozen check writes.
 [[goal]]
