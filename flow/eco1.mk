@@ -2,7 +2,7 @@
 # from the two netlists, the patch applied and placed, the touched nets routed with the others held, and the final
 # database, netlist, parasitics and GDS of the level
 
-.PHONY: eco1-synth eco1-patch eco1 eco1-gds
+.PHONY: eco1-synth eco1-patch eco1 eco1-gds eco1-picture
 eco1-synth: $(ECO_BUILD)/1_synth.v
 eco1-patch: $(ECO_BUILD)/patch.tcl
 eco1: $(ECO_BUILD)/6_final.odb
@@ -83,3 +83,16 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/stamps/gds
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py,6_gds)
 	@grep -E "ERROR|WARNING" $(ECO_BUILD)/logs/6_gds.out || true
+
+# The ECO's window of the final layout for the run record: the routed nets by layer over the held wiring, and the
+# added cells.
+ECO_WINDOW := 84,88,140,114
+eco1-picture: $(ECO_BUILD)/eco_window.png
+$(ECO_BUILD)/eco_window.png: $(ECO_BUILD)/6_final.odb flow/eco1_picture.py
+	nets=$(ECO_BUILD)/routed_nets.txt; \
+	cmp -s $(ECO_BUILD)/6_2_spliced.def $(ECO_BUILD)/6_3_spliced.def || nets=$$nets,$(ECO_BUILD)/repaired_nets.txt; \
+	PLATFORM=$(PLATFORM) openroad -python -no_splash -exit flow/eco1_picture.py dump $(ECO_BUILD)/6_final.def $$nets \
+	  $(ECO_BUILD)/cells.txt $(ECO_WINDOW) $(ECO_BUILD)/eco_window.tsv > $(ECO_BUILD)/logs/eco_window.out 2>&1 \
+	  || { tail -n 20 $(ECO_BUILD)/logs/eco_window.out; exit 1; }
+	@grep "^eco1_picture:" $(ECO_BUILD)/logs/eco_window.out
+	$(PYTHON_EXE) flow/eco1_picture.py draw $(ECO_BUILD)/eco_window.tsv $@ 2400

@@ -328,6 +328,16 @@ start and final DEF that the frozen check writes). The project's checks on E1c's
 report (west region 57.46%) and both power ratios (39.61% and 6.36%). ``make handoff`` on E1c built the views and
 passed every read-back.
 
+.. figure:: eco1_window.png
+   :width: 100%
+
+   Run E1c's final layout, x 84 to 140 um and y 88 to 114 um of the north band, drawn by ``make eco1-picture``: the
+   316 nets that the ECO routed, by layer (M2 blue, M3 green, M4 red, M5 purple, M6 brown, M7 pink), over every
+   held net's wiring in light grey, with the 131 added cells in orange and the other cells' outlines in grey. The
+   new write decode sits in the north-east of the window. The wires that leave it go to the clock gates of
+   ``dof_regs`` across the band (the 70 write-gate enables) or belong to the held nets that crossed a new cell and
+   were routed again; the picture does not tell the two apart.
+
 DRT-1231
 --------
 
