@@ -166,7 +166,11 @@ E1 and E1c against R1
      - +9.2 ps
      - +9.2 ps
      - +9.2 ps
-   * - hold at SS, TT, FF
+   * - setup at TT, FF, ``func``
+     - +321.3, +383.3 ps
+     - not kept
+     - +321.6, +393.2 ps
+   * - hold at SS, TT, FF, ``func`` and ``shift`` alike
      - +21.8, +11.8, +4.0 ps
      - +21.8, +11.8, +1.9 ps
      - +21.8, +11.8, +1.9 ps
@@ -178,6 +182,14 @@ E1 and E1c against R1
      - 76.9 ps
      - 77.1 ps
      - 76.9 ps
+   * - mean register arrival at SS and FF, ``core_clk``
+     - 481.0, 289.8 ps
+     - not kept
+     - 481.5, 290.0 ps
+   * - mean register arrival at SS and FF, ``cfg_clk``
+     - 498.6, 291.1 ps
+     - not kept
+     - 497.8, 290.7 ps
    * - port skew at SS
      - 35.9 ps
      - 35.8 ps
@@ -227,7 +239,9 @@ and its FF timing report names that register as the budget's reference pin: ``u_
 290.0 ps, the reference changed to a register whose early clock arrives 1.9 ps sooner (266.9 against 269.0 ps in
 the hold path), and the port's data reaches the flop 1.9 ps sooner. Why the mean moved by 0.2 ps was not traced:
 the ECO adds no ``core_clk`` sink, and the load that the path report shows on the ``core_clk`` port is 9.03 fF in
-E1c against 8.81 fF in R1. The new flop's clock arrives 12 ps after the mean of the ``cfg_clk`` port registers at SS
+E1c against 8.81 fF in R1. New wires beside ``core_clk`` tree nets in the north band would add such load; that was
+not checked. E1's sign-off folder was emptied by E1c's, so E1's figures that this record did not copy are not
+kept. The new flop's clock arrives 12 ps after the mean of the ``cfg_clk`` port registers at SS
 (E1), within the bar of 125 ps.
 
 Why sign-off read what the router did not
