@@ -21,6 +21,8 @@
 #   ECO_RELEASE 1 to route also the held signal nets whose M1 to M3 shapes cross a cell added by the ECO
 #               (ECO_CELLS)
 #   ECO_VIOLATIONS  a router report whose violations' signal nets are routed again too (the repair pass)
+#   ECO_CHECK_PROBE 1 to take the wires off one held FIXED net after routing, which the held-net comparison must
+#               then fail on: the comparison's own test, never set in the flow
 #   ECO_ROUTED  written: every net that this step routed, for scripts/def_splice.py
 import hashlib
 import os
@@ -250,6 +252,12 @@ print(f'eco route: {dropped} guides of held nets dropped; {len(held) - len(far)}
       f'{margin / 1000:.1f} um of a routed guide stay FIXED, {len(far)} become special wires')
 design.evalTclString(f'detailed_route -output_drc {report} -drc_report_iter_step 5 -droute_end_iter {iterations} '
                      f'-verbose 1')
+
+if os.environ.get('ECO_CHECK_PROBE') == '1':
+    victim = sorted(set(held) - set(far))[0]
+    odb.dbWire_destroy(block.findNet(next(net.getName() for net in block.getNets() if plain(net.getName()) == victim))
+                       .getWire())
+    print(f'eco route: probe: the wires of held net {victim} were taken off after routing')
 
 changed = []
 for net in block.getNets():

@@ -11,7 +11,9 @@ core, restarting at occlusion edges. The block is hardened flat as `twinspot_dof
 The picture is the GDS of run R1, the release run of release 1.0 (commit 0856b4a), drawn by `make layout-image`: M2 grey, M3 light
 blue, M4 green, M5 light orange, M6 orange, M7 purple, cell outlines black. The eight SRAMs are the open areas
 crossed only by M5 to M7: the four transpose banks in the middle, the row lanes' reversal SRAMs west of them and the
-column lanes' east. The placed design of run P4, with cells coloured by unit, is `runs/placed.png`.
+column lanes' east. The placed design of run P4, with cells coloured by unit, is `runs/placed.png`, and the window
+of the north band that ECO 1 changed, drawn from run E1c's final layout with the routed nets by layer, is
+`runs/eco1_window.png` (record "ECO 1").
 
 ## Targets
 
@@ -204,6 +206,7 @@ beside run R2 (16 passed, 0 failed).
 | `make eco-sources` | the RTL and testbench of release 1.1: copies with the patches of `eco/` applied, in `build/twinspot_dof_eco1/src` |
 | `make eco1-synth`, `make eco1-patch` | the patched copy synthesized, and the patch points and patch script from the two netlists |
 | `make eco1`, `make eco1-gds` | ECO 1 on the 1.0 final database: `build/twinspot_dof_eco1/6_final.odb`, `.def`, `.v`, `.spef` and `.gds` |
+| `make eco1-picture` | `build/twinspot_dof_eco1/eco_window.png`, the ECO's window of the final layout with the routed nets by layer |
 | `make handoff`, `make handoff-check` | release 1.1's hand-off views in `build/twinspot_dof_eco1/handoff`, each read back in a session of its own (integration notes, Hand-off views) |
 | `make handoff-1.0` | release 1.0's views in `build/twinspot_dof/handoff` |
 | `make signoff` | both levels to GDS, `signoff run` on each level's configuration and the project's checks on both final layouts |
