@@ -324,6 +324,13 @@ The repair pass read 58, 14, 5, 3, 3, 1, 1 and then 0 violations, in 17 minutes 
 paths (R1's final report read -3.8 ps on the same kind of path, and sign-off times ``scan_en`` in the ``shift``
 mode), and hold +21.8 ps at SS and +4.3 ps at FF.
 
+The routing step's comparison of the held nets was run once on a bad input (probe P1): E1c's spliced DEF with
+one routed net, ``eco1_net_114``, routed again for two iterations at 3 threads, and ``ECO_CHECK_PROBE=1``, which
+takes one held FIXED net's wires off after routing. The step failed as it must, with exit status 1::
+
+    eco route: probe: the wires of held net _27849_ were taken off after routing
+    eco route: FAIL 1 held nets changed their wiring: _27849_
+
 Sign-off of run E1c
 -------------------
 
