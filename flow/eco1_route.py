@@ -11,7 +11,7 @@
 # from the global router; a held net gets none, since the global router skips nets that have wires, and any it
 # had would be dropped. Held nets far from every routed guide become special wires, which the router reads
 # faster, since no routed wire comes near them. After routing, each held net's wiring is compared with what it
-# was, and a held net that changed fails the step.
+# was, and a held net that changed fails the step, as does a routed shape within 0.5 um of a special held net.
 #
 # Usage: openroad -python -no_splash -exit flow/eco1_route.py
 #   ECO_IN      DEF to route (the patched DEF, or a spliced one to repair)
@@ -22,7 +22,8 @@
 #               (ECO_CELLS)
 #   ECO_VIOLATIONS  a router report whose violations' signal nets are routed again too (the repair pass)
 #   ECO_CHECK_PROBE 1 to take the wires off one held FIXED net after routing, which the held-net comparison must
-#               then fail on: the comparison's own test, never set in the flow
+#               then fail on; 2 to lay a routed shape's copy into a held special net, which the clearance check
+#               must fail on: the checks' own tests, never set in the flow
 #   ECO_ROUTED  written: every net that this step routed, for scripts/def_splice.py
 import hashlib
 import os
@@ -253,11 +254,44 @@ print(f'eco route: {dropped} guides of held nets dropped; {len(held) - len(far)}
 design.evalTclString(f'detailed_route -output_drc {report} -drc_report_iter_step 5 -droute_end_iter {iterations} '
                      f'-verbose 1')
 
-if os.environ.get('ECO_CHECK_PROBE') == '1':
+by_name = {plain(net.getName()): net for net in block.getNets()}
+probe = os.environ.get('ECO_CHECK_PROBE', '')
+if probe == '1':
     victim = sorted(set(held) - set(far))[0]
-    odb.dbWire_destroy(block.findNet(next(net.getName() for net in block.getNets() if plain(net.getName()) == victim))
-                       .getWire())
+    odb.dbWire_destroy(by_name[victim].getWire())
     print(f'eco route: probe: the wires of held net {victim} were taken off after routing')
+
+# Clearance: a routed shape must keep 0.5 um from every held net that was made special, since the router does not
+# judge every rule against special wires. By the 3 um margin no special net lies so near a routed net's guide, so
+# this fails only where the router left its guides by more than 2.5 um.
+clearance = 500
+routed_tiles = {}
+for name in to_route:
+    net = by_name.get(name)
+    if net is None or net.getWire() is None:
+        continue
+    for layer, x0, y0, x1, y1 in wire_boxes(net.getWire()):
+        for tx in range((x0 - clearance) // tile, (x1 + clearance) // tile + 1):
+            for ty in range((y0 - clearance) // tile, (y1 + clearance) // tile + 1):
+                routed_tiles.setdefault((tx, ty), []).append((layer, x0 - clearance, y0 - clearance, x1 + clearance,
+                                                              y1 + clearance, name))
+if probe == '2':
+    victim = sorted(far)[0]
+    layer, x0, y0, x1, y1, source = next(iter(routed_tiles.values()))[0]
+    swire = by_name[victim].getSWires()[0]
+    odb.dbSBox_create(swire, layer_of[layer], x0 + clearance, y0 + clearance, x1 - clearance, y1 - clearance, 'NONE')
+    print(f'eco route: probe: a copy of a shape of routed net {source} was laid into held special net {victim}')
+too_near = set()
+for name in far:
+    for swire in by_name[name].getSWires():
+        for box in swire.getWires():
+            layer = box.getTechLayer().getName()
+            x0, y0, x1, y1 = box.xMin(), box.yMin(), box.xMax(), box.yMax()
+            for tx in range(x0 // tile, x1 // tile + 1):
+                for ty in range(y0 // tile, y1 // tile + 1):
+                    for rlayer, rx0, ry0, rx1, ry1, source in routed_tiles.get((tx, ty), ()):
+                        if rlayer == layer and x0 < rx1 and rx0 < x1 and y0 < ry1 and ry0 < y1:
+                            too_near.add((name, source))
 
 changed = []
 for net in block.getNets():
@@ -279,6 +313,12 @@ if not os.path.exists(report):
     fail(f'the router wrote no report {report}')
 with open(report) as handle:
     violations = len(re.findall(r'^\s*violation type:', handle.read(), re.M))
+if too_near:
+    print(f'eco route: FAIL {len(too_near)} routed nets come within {clearance / 1000:.1f} um of a held special net: '
+          + ' '.join(f'{source} by {name}' for name, source in sorted(too_near)[:10]))
 if changed:
-    fail(f'{len(changed)} held nets changed their wiring: {" ".join(changed[:10])}')
-print(f'eco route: {violations} router violations left after {iterations} iterations, no held net changed')
+    print(f'eco route: FAIL {len(changed)} held nets changed their wiring: {" ".join(changed[:10])}')
+if too_near or changed:
+    sys.exit(1)
+print(f'eco route: {violations} router violations left after {iterations} iterations, no held net changed, no '
+      f'routed net within {clearance / 1000:.1f} um of a held special net')

@@ -331,6 +331,18 @@ takes one held FIXED net's wires off after routing. The step failed as it must, 
     eco route: probe: the wires of held net _27849_ were taken off after routing
     eco route: FAIL 1 held nets changed their wiring: _27849_
 
+After E1c the step gained a second check: a routed shape must keep 0.5 um from every held net that was made
+special, on its layer, since the router does not judge every rule against special wires. E1c's routing predates
+it. The same test, run afterwards by a one-off script that is not committed on E1c's two routed DEFs (in which the
+far held nets are the special nets), found no routed net within 0.5 um of one: 315 routed nets against 46,083
+special held nets, and 2 against 49,196 in the repair pass. The step's own check was run once on a bad input
+(probe P2, as P1 with ``ECO_CHECK_PROBE=2``, which lays a copy of a routed shape into a held special net after
+routing) and failed, with exit status 1; it named no other routed net::
+
+    eco route: probe: a copy of a shape of routed net eco1_net_114 was laid into held special net _00001_
+    eco route: FAIL 1 routed nets come within 0.5 um of a held special net: eco1_net_114 by _00001_
+    eco route: FAIL 1 held nets changed their wiring: _00001_
+
 Sign-off of run E1c
 -------------------
 
