@@ -433,6 +433,28 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 0 router violations, 0 judged DRC markers, LVS clean
      - 7,175.0 um2
      - ``eco1.rst``
+   * - Q1
+     - 0e228d4, on E1c's spliced layout
+     - probe of the ECO routing step's held-net comparison: one net routed again, one held net's wires taken off
+       after routing; the step failed as it must
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``eco1.rst``
+   * - Q2
+     - 7690ab4's routing script before its commit, on E1c's spliced layout
+     - probe of the step's clearance check: a routed shape's copy laid into a held special net; the step failed as
+       it must
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``eco1.rst``
    * - R2
      - a clean clone of ad585b4 with an empty build folder, 12 threads
      - ``make signoff RECORD=1``, the release run of release 1.1, started at 17:17 UTC on 2026-12-27; not finished

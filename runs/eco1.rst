@@ -324,7 +324,7 @@ The repair pass read 58, 14, 5, 3, 3, 1, 1 and then 0 violations, in 17 minutes 
 paths (R1's final report read -3.8 ps on the same kind of path, and sign-off times ``scan_en`` in the ``shift``
 mode), and hold +21.8 ps at SS and +4.3 ps at FF.
 
-The routing step's comparison of the held nets was run once on a bad input (probe P1): E1c's spliced DEF with
+The routing step's comparison of the held nets was run once on a bad input (probe Q1): E1c's spliced DEF with
 one routed net, ``eco1_net_114``, routed again for two iterations at 3 threads, and ``ECO_CHECK_PROBE=1``, which
 takes one held FIXED net's wires off after routing. The step failed as it must, with exit status 1::
 
@@ -336,7 +336,7 @@ special, on its layer, since the router does not judge every rule against specia
 it. The same test, run afterwards by a one-off script that is not committed on E1c's two routed DEFs (in which the
 far held nets are the special nets), found no routed net within 0.5 um of one: 315 routed nets against 46,083
 special held nets, and 2 against 49,196 in the repair pass. The step's own check was run once on a bad input
-(probe P2, as P1 with ``ECO_CHECK_PROBE=2``, which lays a copy of a routed shape into a held special net after
+(probe Q2, as Q1 with ``ECO_CHECK_PROBE=2``, which lays a copy of a routed shape into a held special net after
 routing) and failed, with exit status 1; it named no other routed net::
 
     eco route: probe: a copy of a shape of routed net eco1_net_114 was laid into held special net _00001_

@@ -46,7 +46,7 @@ Total power in the workload window at TT is 43.2 mW, with the SRAMs' share an es
 kit's typical-only models (SRAM estimates 9.42, 3.14 and 1.03 mW in the full, quarter and idle windows).
 
 Runs S1, W1, P1 to P5, C2 to C4, G2 to G5, F1, F2, F2b, E1, S-E1, T1, T3, T4, E2, S-E2, F3, T5, T6, T7, F4, F5, F6,
-F6b, F7, F8, R1, A1 to A3, E1, H1 to H3, E1c and R2 are recorded in `runs/`. F7 and F8, `make signoff RECORD=1` in clean clones of commits e8f85c4
+F6b, F7, F8, R1, A1 to A3, E1, H1 to H3, E1c, Q1, Q2 and R2 are recorded in `runs/`. F7 and F8, `make signoff RECORD=1` in clean clones of commits e8f85c4
 and 489fb40 with empty build folders, ended before sign-off (record "Sixth full pass and the release run"). Run
 R1, the release run, is the same in a clean clone of commit 0856b4a. It ran from 22:20 UTC on 2026-12-26 to 04:59
 on 2026-12-27 and gave `SIGNOFF PASS` with every project check passed (record "Release run"). Its power ratios and
