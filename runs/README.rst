@@ -434,7 +434,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 7,175.0 um2
      - ``eco1.rst``
    * - Q1
-     - 0e228d4, on E1c's spliced layout
+     - 0e228d4's routing script before its commit, on E1c's spliced layout
      - probe of the ECO routing step's held-net comparison: one net routed again, one held net's wires taken off
        after routing; the step failed as it must
      - 
