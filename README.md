@@ -130,8 +130,8 @@ Closed:
   budget counts from the register at the mean `core_clk` arrival, which moved by 0.2 ps, and another register became
   the reference (record "ECO 1")
 * CI with the ECO level's lock and function checks: 16 passed, 0 failed in 25.8 and 26.9 minutes on commits
-  4b79a77 and 97ad8a1 at 3 threads beside run E1, in 26.4 minutes on 06f2afb at 4 threads, and in 25.6 minutes
-  on ad585b4 at 3 threads beside run R2's first stages
+  4b79a77 and 97ad8a1 at 3 threads beside run E1, in 26.4 minutes on 06f2afb at 4 threads, in 25.6 minutes
+  on ad585b4 at 3 threads beside run R2's first stages, and in 20.6 minutes on 96bc483 beside R2's detailed routing
 
 Open:
 
@@ -147,8 +147,8 @@ Open:
 * DRT-1231 did not appear in any routing of ECO 1, so its cause in the 1.0 closure stage was not traced there. That
   stage still routes the whole design again in each round (half an hour to 84 minutes a round); the FIXED holding
   of ECO 1 was not tried on it
-* CI's 20-minute aim on this slower machine: 25.8, 26.9, 26.4 and 25.6 minutes on commits 4b79a77, 97ad8a1,
-  06f2afb and ad585b4 (30 on 0856b4a), about 15 of them in global placement
+* CI's 20-minute aim on this slower machine: 25.8, 26.9, 26.4, 25.6 and 20.6 minutes on commits 4b79a77, 97ad8a1,
+  06f2afb, ad585b4 and 96bc483 (30 on 0856b4a), 12 to 15 of them in placement
 * a full `make signoff` of release 1.0 takes about 6 hours 40 minutes on this machine (2 hours 40 on the last one),
   mostly in detailed routing (110 minutes) and the 1.0 ECO stage's two full routings (84 and 70 minutes)
 * a run does not repeat exactly at the pinned thread count: from placement on the databases of runs F6, F7 and F8
@@ -189,8 +189,8 @@ routing on 5 cores at 4 threads, 24.2 minutes (14 passed, 0 failed). On the last
 and on 9398e4d, b3022e3 and e6b6ac4, beside run F8, 13.0, 11.7 and 13.3 minutes (14 passed, 0 failed each). On
 this session's slower machine, on commit 0856b4a at 3 threads beside run R1's detailed routing, it took 30 minutes
 (14 passed, 0 failed; global placement 17 minutes). With the ECO level's function checks added, it took 25.8 and
-26.9 minutes on commits 4b79a77 and 97ad8a1 beside run E1 (16 passed, 0 failed each), and 25.6 minutes on ad585b4
-beside run R2 (16 passed, 0 failed).
+26.9 minutes on commits 4b79a77 and 97ad8a1 beside run E1 (16 passed, 0 failed each), and 25.6 and 20.6 minutes on ad585b4
+and 96bc483 beside run R2 (16 passed, 0 failed each).
 
 | command | result |
 |---|---|
