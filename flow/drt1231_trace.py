@@ -132,25 +132,35 @@ row = max(i for i, g in enumerate(all_y) if g <= ymin)
 print("pin's lower left in grid cell column %d, row %d, of %d by %d" % (column, row, len(all_x), len(all_y)))
 
 margin = int(0.3 * dbu)
-window = odb.Rect(xmin - margin, ymin - margin, xmax + margin, ymax + margin)
+window = (xmin - margin, ymin - margin, xmax + margin, ymax + margin)
+
+
+# The bindings' rectangles from different calls do not compare with each other, so the test is on coordinates.
+def in_window(box):
+    return (box.xMax() >= window[0] and box.xMin() <= window[2] and box.yMax() >= window[1]
+            and box.yMin() <= window[3])
+
 print("wires and vias within 0.3 um of the pin's shapes:")
 found = 0
 for other in block.getNets():
     wire = other.getWire()
     if wire is None:
         continue
-    shape_iter = odb.dbWireShapeItr()
-    shape_iter.begin(wire)
-    shape = odb.dbShape()
-    while shape_iter.next(shape):
-        if not window.overlaps(shape.getBox()):
-            continue
-        box = shape.getBox()
-        if shape.isVia():
-            via = shape.getTechVia() or shape.getVia()
-            layer = "via " + (via.getName() if via is not None else "?")
-        else:
-            layer = shape.getTechLayer().getName()
-        print("  %s: %s" % (other.getName(), box_text(layer, box.xMin(), box.yMin(), box.xMax(), box.yMax())))
-        found += 1
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            box = shape.getBox()
+            if not in_window(box):
+                continue
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                layer = "via " + (via.getName() if via is not None else "?")
+            else:
+                layer = shape.getTechLayer().getName()
+            print("  %s: %s" % (other.getName(), box_text(layer, box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+            found += 1
 print("  %d shapes" % found)

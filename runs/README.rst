@@ -27,7 +27,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 
      - 5,897 and 4,057 um2
-     - ``synthesis_lanes.rst``
+     - "Synthesis at LANES = 2 and LANES = 1"
    * - P1
      - none (flow not yet committed)
      - placement
@@ -37,7 +37,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - not read
      - 
      - 6,614 um2 in 218.97 x 109.62 um
-     - ``placement.rst``
+     - "Placement at 800 MHz"
    * - P2
      - none (flow not yet committed)
      - placement
@@ -47,7 +47,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - not read
      - 
      - 6,618 um2 in 218.97 x 109.62 um
-     - ``placement.rst``
+     - "Placement at 800 MHz"
    * - P3
      - 259049b, before the routing layers moved to the floorplan
      - placement, trial global route
@@ -57,7 +57,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 0
      - 
      - 6,608 um2 in 218.86 x 109.62 um
-     - ``placement.rst``
+     - "Placement at 800 MHz"
    * - P4
      - cc98e54, the CI script on a clean clone
      - placement
@@ -67,7 +67,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - not read
      - 
      - 6,606 um2 in 218.86 x 109.62 um
-     - ``placement.rst``
+     - "Placement at 800 MHz"
    * - C1
      - the commit that adds the clock tree stage, on the placement of 07:56
      - clock tree
@@ -77,7 +77,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 
      - 7,447 um2
-     - ``clock_tree.rst``
+     - "Clock tree and global route, first attempt"
    * - G1
      - as C1
      - global route
@@ -87,7 +87,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 0
      - 
      - 7,535 um2
-     - ``clock_tree.rst``
+     - "Clock tree and global route, first attempt"
    * - C2
      - 3e48ef8, on P4's placement in the working checkout
      - clock tree with balanced groups
@@ -97,7 +97,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 
      - 7,560 um2
-     - ``clock_tree.rst``
+     - "Clock tree and global route, first attempt"
    * - G2
      - 3e48ef8 and ffb3588, on C2's database
      - global route, stopped in the incremental route after repair
@@ -107,7 +107,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 0 before repair
      - 
      - not read
-     - ``clock_tree.rst``
+     - "Clock tree and global route, first attempt"
    * - G3
      - 58bd486, a clean clone, and 4be111e for detailed routing
      - global route with balancing, repair and a fresh route, then detailed routing stopped in its second iteration
@@ -117,7 +117,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 0
      - 28,792 router violations after the first iteration
      - 7,662 um2
-     - ``clock_tree.rst``
+     - "Clock tree and global route, first attempt"
    * - G4
      - working change on 04e3286, not committed, on G3's tree database
      - global route with the repairs routed incrementally
@@ -127,7 +127,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 0
      - 
      - 7,662 um2
-     - ``clock_tree.rst``
+     - "Clock tree and global route, first attempt"
    * - G5c, G5, G5b
      - scratch sessions on G4's placement, not committed
      - fresh global route at layer adjustment 0.15, 0 and 0 (clocks on M2-M7)
@@ -137,7 +137,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 0
      - 
      - 7,662 um2
-     - ``clock_tree.rst``
+     - "Clock tree and global route, first attempt"
    * - F1
      - a clean clone with an empty build folder: 04e3286 to the tree, d1fd4f9 from global routing on
      - ``make signoff RECORD=1``: global route, then detailed routing, stopped in its eighth iteration
@@ -147,7 +147,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 0
      - 8,696 router violations after the seventh iteration
      - 7,639 um2
-     - ``first_pass.rst``
+     - "First full pass (run F1)"
    * - C3
      - scratch session on F1's tree database; hold buffers free, as committed in 467a446
      - clock tree, second step
@@ -157,7 +157,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 
      - 7,367 um2
-     - ``clock_tree.rst``
+     - "Clock tree and global route, first attempt"
    * - P5, C4
      - scratch sessions on F1's netlist, commit 42e54a1
      - placement with partial blockages, then the clock tree
@@ -167,7 +167,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 0 (trial route at placement)
      - 
      - 6,610 um2 placed, 7,337 um2 at the tree
-     - ``placement.rst``, ``clock_tree.rst``
+     - "Placement at 800 MHz", "Clock tree and global route, first attempt"
    * - F2
      - a clean clone of 0d93b4f with an empty build folder
      - ``make signoff RECORD=1``: GDS, sign-off run (``SIGNOFF FAIL``), the project's checks on the final layout
@@ -177,7 +177,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 0
      - 0 router violations; DRC 0 in the windows checked
      - 7,434 um2
-     - ``second_pass.rst``
+     - "Second full pass (run F2)"
    * - F2b
      - a35ecb3's configuration and pending list, on F2's build folder
      - ``signoff run`` alone: ``SIGNOFF OPEN``, 26 passed, open slack and electrical
@@ -187,7 +187,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - DRC 0 in the windows checked
      - 7,434 um2
-     - ``second_pass.rst``
+     - "Second full pass (run F2)"
    * - E1
      - scratch session on F2's routed database, the ECO script of the next commit
      - ECO: hold repair on extracted wires, routed again
@@ -197,7 +197,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 0 router violations
      - 
-     - ``second_pass.rst``
+     - "Second full pass (run F2)"
    * - S-E1
      - E1's ECO database, this session's sign-off configuration
      - ``signoff run --only slack,electrical``
@@ -207,7 +207,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 
      - 
-     - ``third_pass.rst``
+     - "Third full pass (run F3)"
    * - T1
      - scratch session, commit 916ba7d with the flow changes of ab6210f to b477de6, without the north band's units
      - placement
@@ -217,7 +217,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 
      - 6,667 um2
-     - ``third_pass.rst``
+     - "Third full pass (run F3)"
    * - T3
      - scratch session, commit 916ba7d with the flow of 9e30257
      - global route
@@ -227,7 +227,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 0
      - 
      - 7,200 um2
-     - ``third_pass.rst``
+     - "Third full pass (run F3)"
    * - E2
      - scratch session on F2's routed database, the ECO script of 43fc5ac at a 5% slew margin
      - ECO, three rounds
@@ -237,7 +237,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 0 slew violations after round 3
      - 
-     - ``third_pass.rst``
+     - "Third full pass (run F3)"
    * - S-E2
      - E2's ECO database, this session's sign-off configuration
      - ``signoff run --only slack,electrical``: slack passed, electrical failed on the port buffers only
@@ -247,7 +247,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 
      - 
-     - ``third_pass.rst``
+     - "Third full pass (run F3)"
    * - F3
      - a clean clone of b7f50ee, fast-forwarded to c94298e before the ECO stage
      - ``make signoff RECORD=1``; in detailed routing at 9 violations after 33 iterations when the pass landed
@@ -257,7 +257,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 0
      - see the record
      - 7,269 um2 at global route
-     - ``third_pass.rst``
+     - "Third full pass (run F3)"
    * - T4
      - scratch session on F3's netlist and floorplan, placement padding for ``dof_input``
      - placement, equal to F3's (the padding did not take hold)
@@ -267,7 +267,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 
      - 6,661 um2
-     - ``third_pass.rst``
+     - "Third full pass (run F3)"
    * - T5, T6, T7
      - scratch sessions on c3a97fb's flow with one change each
      - placement (T5, T6); F4's placement with port buffers moved onto their pins (T7)
@@ -277,7 +277,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 
      - 
-     - ``fourth_pass.rst``
+     - "Fourth and fifth full passes (runs F4 and F5)"
    * - F4
      - a clean clone of 9b95f18
      - ``make signoff RECORD=1``; stopped in detailed routing at 836 violations after 10 iterations
@@ -287,7 +287,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 0
      - 836 router violations after 10 iterations
      - 
-     - ``fourth_pass.rst``
+     - "Fourth and fifth full passes (runs F4 and F5)"
    * - F5
      - a clean clone of 621499f
      - ``make signoff RECORD=1``; detailed routing to 0 violations, ended by the session's stop in the ECO stage
@@ -297,7 +297,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 0
      - 0 router violations after 14 iterations
      - 7,165 um2 at global route
-     - ``fourth_pass.rst``
+     - "Fourth and fifth full passes (runs F4 and F5)"
    * - F6
      - a clean clone of 8935b7e (F5's stage inputs), pulled to ea13a76 and a690c34 for the ECO stage
      - ``make signoff RECORD=1``: ECO with a retry after DRT-1231, sign-off ``SIGNOFF FAIL`` (routing, drc, lvs)
@@ -307,7 +307,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 0
      - 156 router violations left by the ECO stage; sign-off's routing check failed
      - 7,172 um2
-     - ``sixth_pass.rst``
+     - "Sixth full pass and the release run (runs F6, F6b, F7 and F8)"
    * - F6b
      - a clean clone of e8f85c4 with F6's stages through detailed routing copied in, pending list of e3bab5f
      - ``make signoff RECORD=1`` from the ECO stage (full routing in each round): see the record
@@ -317,7 +317,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 0
      - 0 router violations after the ECO stage
      - see the record
-     - ``sixth_pass.rst``
+     - "Sixth full pass and the release run (runs F6, F6b, F7 and F8)"
    * - F7
      - a clean clone of e8f85c4 with an empty build folder
      - ``make signoff RECORD=1``; stopped in detailed routing's first iteration at 19:43 UTC
@@ -327,7 +327,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 0
      - 
      - 7,165 um2 at global route
-     - ``sixth_pass.rst``
+     - "Sixth full pass and the release run (runs F6, F6b, F7 and F8)"
    * - F8
      - a clean clone of 489fb40 with an empty build folder
      - ``make signoff RECORD=1``; routed, in its ECO stage when the pass landed
@@ -337,7 +337,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 0
      - 0 router violations after 14 iterations
      - 7,165 um2 at global route
-     - ``sixth_pass.rst``
+     - "Sixth full pass and the release run (runs F6, F6b, F7 and F8)"
    * - R1
      - a clean clone of 0856b4a with an empty build folder
      - ``make signoff RECORD=1``, the release run: ``SIGNOFF PASS``, every project check passed
@@ -347,7 +347,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 0
      - 0 router violations, 0 judged DRC markers
      - 7,173.7 um2
-     - ``release.rst``
+     - "Release run (run R1)"
    * - A1
      - 0a83720 with a routing script that was not committed, on R1's final database
      - ECO 1 routing trial: the 169 touched nets, every other net held
@@ -357,7 +357,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 40 router violations after 12 iterations
      - 
-     - ``eco1.rst``
+     - "ECO 1: registered write readies (runs A1 to A3, E1, E1b, H1 to H3 and E1c)"
    * - A2
      - as A1
      - ECO 1 routing trial: A1's nets and 579 held nets near its violations; stopped
@@ -367,7 +367,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 2,116 router violations after 3 iterations
      - 
-     - ``eco1.rst``
+     - "ECO 1: registered write readies (runs A1 to A3, E1, E1b, H1 to H3 and E1c)"
    * - A3
      - a routing script that was not committed, on R1's final database
      - ECO 1 routing trial: the touched nets and 133 held nets that cross the new cells; stopped
@@ -377,7 +377,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 84 router violations after 6 iterations
      - 
-     - ``eco1.rst``
+     - "ECO 1: registered write readies (runs A1 to A3, E1, E1b, H1 to H3 and E1c)"
    * - E1
      - 4b79a77 through routing, then the splice, final stage and GDS by hand as in 97ad8a1, on R1's final
        database; sign-off with 97ad8a1's configuration
@@ -389,7 +389,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 12 router violations; sign-off 155 rule violations, 50 DRC markers, 8 shorts
      - 7,175.0 um2
-     - ``eco1.rst``
+     - "ECO 1: registered write readies (runs A1 to A3, E1, E1b, H1 to H3 and E1c)"
    * - H1
      - 8213ff6's routing script before its commit, on E1's spliced layout
      - ECO 1 repair trial: E1's routed nets keep their wires, every other net FIXED; stopped at once (DRT-0626,
@@ -400,7 +400,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 
      - 
-     - ``eco1.rst``
+     - "ECO 1: registered write readies (runs A1 to A3, E1, E1b, H1 to H3 and E1c)"
    * - H2
      - as H1, on E1b's patched layout
      - ECO 1 routing trial: touched nets and 145 held nets that cross new cells, every other net FIXED; stopped
@@ -411,7 +411,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 1,418 router violations after the first iteration
      - 
-     - ``eco1.rst``
+     - "ECO 1: registered write readies (runs A1 to A3, E1, E1b, H1 to H3 and E1c)"
    * - H3
      - 8213ff6's routing script, on E1b's patched layout
      - ECO 1 routing trial: as H2, held nets far from every routed guide as special wires
@@ -421,7 +421,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 1 router violation after 16 iterations
      - 
-     - ``eco1.rst``
+     - "ECO 1: registered write readies (runs A1 to A3, E1, E1b, H1 to H3 and E1c)"
    * - E1c
      - 8213ff6 at 7 threads, on R1's final database; sign-off with da61eff's configuration
      - ``make eco1`` and ``make eco1-gds``, then ``signoff run signoff/twinspot_dof_eco1.toml``: ``SIGNOFF OPEN``,
@@ -432,7 +432,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 0 router violations, 0 judged DRC markers, LVS clean
      - 7,175.0 um2
-     - ``eco1.rst``
+     - "ECO 1: registered write readies (runs A1 to A3, E1, E1b, H1 to H3 and E1c)"
    * - Q1
      - 0e228d4's routing script before its commit, on E1c's spliced layout
      - probe of the ECO routing step's held-net comparison: one net routed again, one held net's wires taken off
@@ -443,7 +443,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 
      - 
-     - ``eco1.rst``
+     - "ECO 1: registered write readies (runs A1 to A3, E1, E1b, H1 to H3 and E1c)"
    * - Q2
      - 7690ab4's routing script before its commit, on E1c's spliced layout
      - probe of the step's clearance check: a routed shape's copy laid into a held special net; the step failed as
@@ -454,18 +454,41 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 
      - 
-     - ``eco1.rst``
+     - "ECO 1: registered write readies (runs A1 to A3, E1, E1b, H1 to H3 and E1c)"
    * - R2
      - a clean clone of ad585b4 with an empty build folder, 12 threads
-     - ``make signoff RECORD=1``, the release run of release 1.1, started at 17:17 UTC on 2026-12-27; not finished
-       when this session landed
+     - ``make signoff RECORD=1``, a release run of release 1.1, started at 17:17 UTC on 2026-12-27; ended in
+       detailed routing when its machine stopped, and its build folder was lost with that machine
      - 
      - 
      - 
      - 
+     - 49 router violations after 11 iterations, when last read
+     - 
+     - "Release runs of release 1.1 (runs R2 and R3)"
+   * - R3
+     - a clean clone of 9ee1730 with an empty build folder, 12 threads
+     - ``make signoff RECORD=1``, a release run of release 1.1, started at 19:25 UTC on 2026-12-27; every figure
+       equal to R1's through detailed routing and the closure stage's first edits; stopped at 22:25 in that
+       stage's first full routing, since it could not end inside the session
+     - -21.1 ps after detailed routing (flow, ``scan_en`` free)
+     - -954.5 ps
+     - -5.6 ps after detailed routing (flow, FF)
+     - 0
+     - 0 router violations after 14 iterations
+     - 7,165.2 um2 at global route
+     - "Release runs of release 1.1 (runs R2 and R3)"
+   * - D1
+     - 56e65a0's DRT-1231 trial, on R3's routed database, 4 threads
+     - the 1.0 closure stage's first round with only its 88 cleared nets routed and every other net keeping its
+       wires: no DRT-1231
      - 
      - 
      - 
+     - 
+     - 0 router violations after 4 iterations (583, 36, 25, 0)
+     - 
+     - "ECO 1: registered write readies (runs A1 to A3, E1, E1b, H1 to H3 and E1c)"
    * - W1
      - 259049b
      - power ratios on P3's synthesized netlist
@@ -475,7 +498,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 
      - 
-     - ``power_synthesis.rst``
+     - "Power ratios on the synthesized netlist"
 
 Empty cells are figures that the stage does not give. F2 is the first run that finished detailed routing. G4 and F1 are read from their stage reports, and G5's runs from the same report procedures in scratch
 sessions.

@@ -296,7 +296,7 @@ with 3,716 ``HB4xp67`` and 3 ``BUFx2`` hold cells: 4,142 cells and 194 um2 fewer
 one scan link (``u_coef.pixel_coefficient[4]`` to ``u_row_lane_0.b0_address[2]/SI``, RSZ-0064). Commit 467a446
 frees the four cells for hold repair alone.
 
-Run C4 took run P5's placement (``placement.rst``) through both steps of the tree stage of commit 42e54a1 in the
+Run C4 took run P5's placement (record "Placement at 800 MHz") through both steps of the tree stage of commit 42e54a1 in the
 same scratch folder, at 8 threads. The round with the hold buffers stopped (RSZ-0064) with 3,559 endpoints found
 short at the start::
 

@@ -374,17 +374,68 @@ passed every read-back.
 DRT-1231
 --------
 
-No trial met DRT-1231, so its cause in the 1.0 closure stage was not traced from a pin here. The sign-off tool's
-closing notes now describe it as a pin without an access point on nets that an ECO did not touch, cured by
-destroying those nets' wires too. The ECO stage routes only what it touched, so it does not need that cure.
+No ECO 1 trial met DRT-1231. Trial D1 looked for it where it was met: in the 1.0 closure stage's first round,
+routed incrementally as in run F6's first attempt (record "Sixth full pass and the release run"). Unlike the other
+runs of this record, D1 started from run R3's routed database (record "Release runs of release 1.1"), whose
+every figure through detailed routing equals R1's.
+
+Trial D1 (``flow/drt1231_trial.tcl``, commit 56e65a0, 4 threads, 22:01 to 23:00 UTC on 2026-12-27) makes the
+round's edits as ``flow/eco.tcl`` does, and then routes only the nets whose wires the round cleared, every other
+net keeping its wires. Its edits equal R3's and R1's first round::
+
+    trial: 0 scan links with a hold buffer
+    trial: 0 through-bus repeaters set to BUFx2_ASAP7_75t_R
+    legalization: 90 new or changed cells, 52383 locked
+    trial: 90 new or changed cells, wires cleared on 88 of 175 nets
+    trial: the router finished without DRT-1231
+
+The router's violations after each iteration were 583, 36, 25 and 0 (four iterations, 43 minutes 43 seconds, 2:43:31
+of processor time, a peak of 20.6 GB). R1's stage routed the whole design again for the same round: 15 iterations
+and 1:23:50 at 12 threads. So with R3's routing, routing only what the round touched is clean, and DRT-1231 belongs
+to F6's routing, not to the round's edits.
+
+Where the router stops with it, read in OpenROAD's public source (``FlexDR.cpp`` and ``FlexDR_init.cpp`` of a
+recent version; the installed build's own source was not read):
+``FlexDR::main`` turns the first three iterations (tiles of 7 global-routing cells from cells 0, -2 and -5) into
+``RipUpMode::INCR`` when any net has wires. In that mode ``FlexDRWorker::initNets_searchRepair`` takes as a worker's
+terminals the pins on which a kept via or cut wire end of the net lies inside the worker's route box, and
+``initNet_term_helper`` stops with DRT-1231 when none of that pin's access points, in the pin's pattern, lies in the
+route box.
+
+F6's pin, ``u_regs.g_table[10].g_entry[3].entry[1]$_DFF_P_/SE``, traced on D1's edited database with
+``flow/drt1231_trace.py``: the cell is an ``SDFHx1_ASAP7_75t_L`` at (86.562, 103.680) um, R0, not changed by the
+round; the net ``net7926`` keeps its wires. The pin is an M2 bar from x 86.773 to 87.791 um with an M1 stub at each
+end, and the east stub (x 87.768 to 87.812, y 103.707 to 103.880) crosses the global-routing cell line x = 87.780
+(line 154) and y = 103.740 (line 182). Both lines are multiples of 7, so they are tile edges of the first iteration.
+Every access point that the database keeps for this master pin, in any pattern, falls at x 87.777 or less on this
+pin, so the tile east of x = 87.780 holds pin metal but no access point. In R3's routing the net reaches the pin
+through a via at (87.741, 103.725), in the tile that holds the preferred access point (87.777, 103.725), and D1 did
+not stop. F6 stopped on this pin; its routing took another course (record "Sixth full pass and the release run")
+and its database is gone, so where F6 laid this net's via was not read. The cause that fits both is a via of
+``net7926`` on the pin's metal in a tile without one of the pin's access points, for instance east of x = 87.780
+or north of y = 103.740. That is a likely cause, not a traced one.
+
+``flow/drt1231_scan.py`` lists, over a whole database, the kept vias and cut wire ends on a pin of their own net
+that lie in a tile holding none of that pin's access points (in any pattern; the bindings do not give the pattern's
+own points, so a via that only another pattern's point covers is missed). On D1's edited database, at the three
+tilings of the first iterations and at tiles of one cell, it found no such via; it found 6, 2 and 2 cut wire ends
+at the three tilings (29 at one cell). D1 did not stop on any of them, so cut ends at a tile edge do not count for
+the stop, and vias lie on access points. Run on F6's database, the scan would have had to find a via on
+``net7926``'s pin for the cause above to stand; that database no longer exists.
+
+What this leaves: the 1.0 closure stage keeps its full routing in each round, since release 1.1 does not change
+the 1.0 flow, and F6 shows that incremental routing can stop on a routing that took another course. D1 shows that
+on R1's course the incremental routing takes about half the time at a third of the threads. The ECO 1 stage routes only what it
+touched, holds every other net as FIXED wiring, and met no DRT-1231 in any trial.
 
 What failed or was not run
 --------------------------
 
 * Release 1.1 is not signed off: its release run, one ``make signoff RECORD=1`` from a clean checkout with an empty
-  build folder, takes about 8.5 hours here (R1's 1.0 part alone took 6 hours 40 minutes) and does not fit in a
-  session. Run R2 started it at 17:17 UTC on 2026-12-27 in a clean clone of ad585b4; this record has no result
-  of it.
+  build folder, takes about 7 hours 20 minutes here and does not fit in a session. Runs R2 and R3 did not finish
+  (record "Release runs of release 1.1"); this record has no result of either.
+* DRT-1231's cause in run F6 is likely but not traced to F6's own via: F6's database is gone, and trial D1 on R3's
+  routing did not stop.
 * E1c ran on R1's database, and its sign-off reads the ECO level open on ``record`` alone.
 * E1's routing was not clean (155 rule violations), for the cause above; A1, A2, A3 and E1's repair pass, all with
   special-wire holding, did not clear it.

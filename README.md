@@ -46,13 +46,14 @@ Total power in the workload window at TT is 43.2 mW, with the SRAMs' share an es
 kit's typical-only models (SRAM estimates 9.42, 3.14 and 1.03 mW in the full, quarter and idle windows).
 
 Runs S1, W1, P1 to P5, C2 to C4, G2 to G5, F1, F2, F2b, E1, S-E1, T1, T3, T4, E2, S-E2, F3, T5, T6, T7, F4, F5, F6,
-F6b, F7, F8, R1, A1 to A3, E1, H1 to H3, E1c, Q1, Q2 and R2 are recorded in `runs/`. F7 and F8, `make signoff RECORD=1` in clean clones of commits e8f85c4
-and 489fb40 with empty build folders, ended before sign-off (record "Sixth full pass and the release run"). Run
-R1, the release run, is the same in a clean clone of commit 0856b4a. It ran from 22:20 UTC on 2026-12-26 to 04:59
-on 2026-12-27 and gave `SIGNOFF PASS` with every project check passed (record "Release run"). Its power ratios and
-power groups are in that record and in `runs/power_groups_r1.txt`. The ECO 1 trials A1 to A3 and H1 to H3 and
-runs E1 and E1c started from R1's final database (record "ECO 1"); run R2, the release run of release 1.1, was
-started and had not finished.
+F6b, F7, F8, R1, A1 to A3, E1, H1 to H3, E1c, Q1, Q2, R2, R3 and D1 are recorded in `runs/`. F7 and F8, `make signoff
+RECORD=1` in clean clones of commits e8f85c4 and 489fb40 with empty build folders, ended before sign-off (record
+"Sixth full pass and the release run"). Run R1, the release run, is the same in a clean clone of commit 0856b4a. It
+ran from 22:20 UTC on 2026-12-26 to 04:59 on 2026-12-27 and gave `SIGNOFF PASS` with every project check passed
+(record "Release run"). Its power ratios and power groups are in that record and in `runs/power_groups_r1.txt`.
+The ECO 1 trials A1 to A3 and H1 to H3 and runs E1 and E1c started from R1's final database (record "ECO 1"). Runs
+R2 and R3, release runs of release 1.1, did not finish (record "Release runs of release 1.1"), and trial D1 routed
+run R3's first closure round with only its cleared nets, to trace DRT-1231 (record "ECO 1", section DRT-1231).
 
 ## Status
 
@@ -70,21 +71,26 @@ has run on R1's final database: run E1c (commit 8213ff6, 7 threads) routed the t
 held as FIXED wiring and left no router violation, and sign-off of its layout read `SIGNOFF OPEN twinspot_dof_eco1:
 29 passed; open: record`, with every project check passed on the layout. `record` is open only because
 `runs/signoff.csv` gets the level's row from the release run. That release run, one `make signoff RECORD=1` of
-both levels from an empty build folder, takes about 8 hours 30 minutes on this machine (1.0 with its sign-off took
-6 hours 40 minutes in R1, E1c's ECO stage 57 minutes and its sign-off 25 minutes at `-j 8`), which does not fit in
-one working session here. Run R2 started it at 17:17 UTC on 2026-12-27 in a clean clone of commit ad585b4 under
-the cache folder; it had not finished when this commit was made, so no release 1.1 figure comes from it. The
-targets table above is release 1.0's, from R1. E1c's figures against R1 are in the record "ECO 1", and
-`signoff/pending` is empty.
+both levels from an empty build folder, takes about 7 hours 20 minutes on this machine, which does not fit in one
+working session here: a session lasts at most eight hours and lands within six, and a stop ends every run. Release
+1.0's stages to its GDS took 5 hours 58 minutes in R1, then the ECO stage (57 minutes in E1c) and the ECO level's
+sign-off (25 to 40 minutes) follow, with release 1.0's sign-off beside the ECO stage; most of the time is release
+1.0's unchanged flow. Run R2 (commit ad585b4) ended in detailed routing when its machine stopped, and its build
+folder did not survive onto the next machine. Run R3 (commit 9ee1730, started at 19:25 UTC on 2026-12-27) repeated
+every R1 figure through detailed routing and its closure stage's first edits, at R1's pace, and was stopped three
+hours in, since it could not end inside the session and trial D1 needed the memory (record "Release runs of
+release 1.1"). No release 1.1 figure
+comes from either run. The targets table above is release 1.0's, from R1. E1c's figures against R1 are in the
+record "ECO 1", and `signoff/pending` is empty.
 
 The outline is fixed at 218.862 x 109.62 um (52% utilization of the synthesized cells and macros, derived in
-`doc/plan.rst`). The RTL was frozen at commit 3e48ef8 and changed once after the freeze (commit f0bdf1b):
+the plan). The RTL was frozen at commit 3e48ef8 and changed once after the freeze (commit f0bdf1b):
 `u_regs.done_seen` takes the configuration reset, and the three assertions check only once their domain was seen in
 reset, so that the reset runs start from random states with every assertion on.
 
 Closed:
 
-* the specification (`doc/plan.rst`, `doc/interface.rst`) and the design review table (`doc/design_review.rst`)
+* the specification ("Twinspot-DOF plan", "Twinspot-DOF interface") and the design review table ("Design review")
 * the reference model with its tests at the extremes, and the committed generator of the bench's cases
 * the whole RTL at full size with `LANES = 2`, bit-exact against the model in the 12 runs of the top testbench,
   which also pass at `LANES = 1`; PENDING after a configuration reset is specified and checked by the bench
@@ -131,29 +137,37 @@ Closed:
   the reference (record "ECO 1")
 * CI with the ECO level's lock and function checks: 16 passed, 0 failed in 25.8 and 26.9 minutes on commits
   4b79a77 and 97ad8a1 at 3 threads beside run E1, in 26.4 minutes on 06f2afb at 4 threads, in 25.6 minutes
-  on ad585b4 at 3 threads beside run R2's first stages, and in 20.6 minutes on 96bc483 beside R2's detailed routing
+  on ad585b4 at 3 threads beside run R2's first stages, in 20.6 minutes on 96bc483 beside R2's detailed routing,
+  and in 21.9 minutes on 9ee1730 on this session's machine beside run R3
 
 Open:
 
-* the release run of release 1.1, one `make signoff RECORD=1` of both levels from an empty build folder: run R2 was
-  started (commit ad585b4) and had not finished when this session landed; until it records the ECO level's row in
-  `runs/signoff.csv`, sign-off's `record` check of that level fails on any other run
+* release 1.1 is not declared: its release run, one `make signoff RECORD=1` of both levels from an empty build
+  folder, takes about 7 hours 20 minutes on this machine and cannot end inside a session here. R2 was lost with its
+  machine and R3 was stopped three hours in (record "Release runs of release 1.1"). Until a release run records the
+  ECO level's row in `runs/signoff.csv`, sign-off's `record` check of that level fails on any other run
 * why the mean `core_clk` arrival at FF moved by 0.2 ps in the ECO's layouts, which add no `core_clk` sink, was not
   traced
 * the goal of nets rerouted was raised from 400 to 480 once sign-off was seen to count removed nets (reason in
   `signoff/twinspot_dof_eco1.toml`); E1c's 437 sits under the new figure, not under the first
 * the extra bench counts for mutants only outside a release, so at `signoff run --release` the four former
   survivors count against the main bench again (27 of 30, 19 of 20)
-* DRT-1231 did not appear in any routing of ECO 1, so its cause in the 1.0 closure stage was not traced there. That
-  stage still routes the whole design again in each round (half an hour to 84 minutes a round); the FIXED holding
-  of ECO 1 was not tried on it
-* CI's 20-minute aim on this slower machine: 25.8, 26.9, 26.4, 25.6 and 20.6 minutes on commits 4b79a77, 97ad8a1,
-  06f2afb, ad585b4 and 96bc483 (30 on 0856b4a), 12 to 15 of them in placement
-* a full `make signoff` of release 1.0 takes about 6 hours 40 minutes on this machine (2 hours 40 on the last one),
-  mostly in detailed routing (110 minutes) and the 1.0 ECO stage's two full routings (84 and 70 minutes)
+* DRT-1231 in the 1.0 closure stage: trial D1 routed R3's first closure round with only its cleared nets, as F6
+  had, and the router finished clean in four iterations and 44 minutes at 4 threads, without DRT-1231 (R1 routed the
+  whole design again: 84 minutes at 12 threads). On R3's layout, F6's pin has metal across a tile edge of the
+  router's first iterations, in a tile with none of its access points, while the net's via lies in the tile with
+  them; a via of F6's net in the other tile would stop the router as F6's did. F6's database is gone, so that cause
+  is likely, not traced (record "ECO 1", section DRT-1231). The 1.0 stage keeps its full routings, since release
+  1.1 does not change the 1.0 flow
+* CI's 20-minute aim: 25.8, 26.9, 26.4, 25.6 and 20.6 minutes on commits 4b79a77, 97ad8a1, 06f2afb, ad585b4 and
+  96bc483 on the last session's machine (30 on 0856b4a, on R1's), and 21.9 minutes on 9ee1730 on this one, 12 to 15 of them
+  in placement
+* a full `make signoff` of release 1.0 took 6 hours 39 minutes on R1's machine, whose pace this session's machine
+  kept in R3 (2 hours 40 minutes on an earlier, faster one), mostly in detailed routing (116 minutes in R1, 97 in
+  R3) and the closure stage's two full routings (84 and 70 minutes in R1)
 * a run does not repeat exactly at the pinned thread count: from placement on the databases of runs F6, F7 and F8
-  differ in their bytes with equal stage reports, and detailed routing took F5's course in F8 and R1 (14
-  iterations, every count equal) and another in F6 (23); the source of the difference was not traced
+  differ in their bytes with equal stage reports, and detailed routing took F5's course in F8, R1 and R3 (14
+  iterations, every count equal) and another in F6 and R2 (23 in F6); the source of the difference was not traced
 * the quarter-load ratio of release 1.0 passes by about 0.05 mW of fixed power (39.61% against 40%). The
   through-bus's run from its west-edge pins to its first stage in the north band now costs about what F2's
   inter-stage nets did (power groups in the records of F6b and R1)
@@ -190,7 +204,8 @@ and on 9398e4d, b3022e3 and e6b6ac4, beside run F8, 13.0, 11.7 and 13.3 minutes 
 this session's slower machine, on commit 0856b4a at 3 threads beside run R1's detailed routing, it took 30 minutes
 (14 passed, 0 failed; global placement 17 minutes). With the ECO level's function checks added, it took 25.8 and
 26.9 minutes on commits 4b79a77 and 97ad8a1 beside run E1 (16 passed, 0 failed each), and 25.6 and 20.6 minutes on ad585b4
-and 96bc483 beside run R2 (16 passed, 0 failed each).
+and 96bc483 beside run R2 (16 passed, 0 failed each). On this session's machine, on commit 9ee1730 at 3 threads
+beside run R3's first stages, it took 21.9 minutes (16 passed, 0 failed; global placement 12.7 minutes).
 
 | command | result |
 |---|---|
