@@ -489,6 +489,17 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 0 router violations after 4 iterations (583, 36, 25, 0)
      - 
      - "ECO 1: registered write readies (runs A1 to A3, E1, E1b, H1 to H3 and E1c)"
+   * - D2
+     - cfb9496's DRT-1231 probe scripts, on a copy of D1's edited database with one via of ``net7926``
+       added on its ``SE`` pin east of a tile edge, 8 threads
+     - D1's routing of that copy: the router stopped in its first iteration with DRT-1231 on F6's pin
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - "ECO 1: registered write readies (runs A1 to A3, E1, E1b, H1 to H3 and E1c)"
    * - W1
      - 259049b
      - power ratios on P3's synthesized netlist

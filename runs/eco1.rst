@@ -410,23 +410,37 @@ end, and the east stub (x 87.768 to 87.812, y 103.707 to 103.880) crosses the gl
 Every access point that the database keeps for this master pin, in any pattern, falls at x 87.777 or less on this
 pin, so the tile east of x = 87.780 holds pin metal but no access point. In R3's routing the net reaches the pin
 through a via at (87.741, 103.725), in the tile that holds the preferred access point (87.777, 103.725), and D1 did
-not stop. F6 stopped on this pin; its routing took another course (record "Sixth full pass and the release run")
-and its database is gone, so where F6 laid this net's via was not read. The cause that fits both is a via of
-``net7926`` on the pin's metal in a tile without one of the pin's access points, for instance east of x = 87.780
-or north of y = 103.740. That is a likely cause, not a traced one.
+not stop. F6 stopped on this pin; its routing took another course
+(record "Sixth full pass and the release run") and its database is gone, so where F6 laid this net's via was not
+read.
+
+Trial D2 put that cause to the test on the same pin. ``flow/drt1231_scan_probe.py`` wrote a copy of D1's edited
+database with one VIA12 added to ``net7926`` at (87.795, 103.716) um, on the pin's east M1 stub, east of the tile
+edge, and ``flow/drt1231_route.tcl`` routed that copy as D1 routed the original (8 threads, from about 23:08 to 23:19 UTC). The
+router stopped in its first iteration with F6's line::
+
+    [ERROR DRT-1231] Pin u_regs.g_table\[10\].g_entry\[3\].entry\[1\]$_DFF_P_/SE does not have access point
+    route: the router stopped with DRT-1231 on u_regs.g_table\[10\].g_entry\[3\].entry\[1\]$_DFF_P_/SE
+
+So the cause is traced to the pin and its access points: incremental routing stops with DRT-1231 when a kept via of
+a net lies on its pin's metal in a worker tile of the first iterations that holds none of the pin's access points.
+This pin's east stub is such a place for the first iteration's tiling. Where F6's routing had put ``net7926``'s
+via, and why its router had laid a via off the access points, was not read, since F6's database is gone; D2 shows
+that such a via gives F6's stop, and D1 that R3's routing has none.
 
 ``flow/drt1231_scan.py`` lists, over a whole database, the kept vias and cut wire ends on a pin of their own net
 that lie in a tile holding none of that pin's access points (in any pattern; the bindings do not give the pattern's
 own points, so a via that only another pattern's point covers is missed). On D1's edited database, at the three
-tilings of the first iterations and at tiles of one cell, it found no such via; it found 6, 2 and 2 cut wire ends
-at the three tilings (29 at one cell). D1 did not stop on any of them, so cut ends at a tile edge do not count for
-the stop, and vias lie on access points. Run on F6's database, the scan would have had to find a via on
-``net7926``'s pin for the cause above to stand; that database no longer exists.
+tilings of the first iterations (cells 0, -2 and -5) and at tiles of one cell, it found no such via; it found 6, 2
+and 2 cut wire ends at the three tilings (29 at one cell). D1 did not stop on any of them, so those cut ends did not stop
+the router. On D2's copy it found the one added via and the same 6 cut ends. The scan is no proof that a routing
+is free of the stop: it misses a via that only another pattern's access point covers, and it was run on no other
+routed database.
 
 What this leaves: the 1.0 closure stage keeps its full routing in each round, since release 1.1 does not change
 the 1.0 flow, and F6 shows that incremental routing can stop on a routing that took another course. D1 shows that
-on R1's course the incremental routing takes about half the time at a third of the threads. The ECO 1 stage routes only what it
-touched, holds every other net as FIXED wiring, and met no DRT-1231 in any trial.
+on R1's course the incremental routing takes about half the time at a third of the threads. The ECO 1 stage
+routes only what it touched, holds every other net as FIXED wiring, and met no DRT-1231 in any trial.
 
 What failed or was not run
 --------------------------
@@ -434,8 +448,8 @@ What failed or was not run
 * Release 1.1 is not signed off: its release run, one ``make signoff RECORD=1`` from a clean checkout with an empty
   build folder, takes about 7 hours 20 minutes here and does not fit in a session. Runs R2 and R3 did not finish
   (record "Release runs of release 1.1"); this record has no result of either.
-* DRT-1231's cause in run F6 is likely but not traced to F6's own via: F6's database is gone, and trial D1 on R3's
-  routing did not stop.
+* DRT-1231 is traced to a via on a pin's metal in a tile without the pin's access points and reproduced on F6's pin
+  (D2), but F6's own via was not read: F6's database is gone.
 * E1c ran on R1's database, and its sign-off reads the ECO level open on ``record`` alone.
 * E1's routing was not clean (155 rule violations), for the cause above; A1, A2, A3 and E1's repair pass, all with
   special-wire holding, did not clear it.

@@ -46,14 +46,15 @@ Total power in the workload window at TT is 43.2 mW, with the SRAMs' share an es
 kit's typical-only models (SRAM estimates 9.42, 3.14 and 1.03 mW in the full, quarter and idle windows).
 
 Runs S1, W1, P1 to P5, C2 to C4, G2 to G5, F1, F2, F2b, E1, S-E1, T1, T3, T4, E2, S-E2, F3, T5, T6, T7, F4, F5, F6,
-F6b, F7, F8, R1, A1 to A3, E1, H1 to H3, E1c, Q1, Q2, R2, R3 and D1 are recorded in `runs/`. F7 and F8, `make signoff
+F6b, F7, F8, R1, A1 to A3, E1, H1 to H3, E1c, Q1, Q2, R2, R3, D1 and D2 are recorded in `runs/`. F7 and F8, `make signoff
 RECORD=1` in clean clones of commits e8f85c4 and 489fb40 with empty build folders, ended before sign-off (record
 "Sixth full pass and the release run"). Run R1, the release run, is the same in a clean clone of commit 0856b4a. It
 ran from 22:20 UTC on 2026-12-26 to 04:59 on 2026-12-27 and gave `SIGNOFF PASS` with every project check passed
 (record "Release run"). Its power ratios and power groups are in that record and in `runs/power_groups_r1.txt`.
 The ECO 1 trials A1 to A3 and H1 to H3 and runs E1 and E1c started from R1's final database (record "ECO 1"). Runs
-R2 and R3, release runs of release 1.1, did not finish (record "Release runs of release 1.1"), and trial D1 routed
-run R3's first closure round with only its cleared nets, to trace DRT-1231 (record "ECO 1", section DRT-1231).
+R2 and R3, release runs of release 1.1, did not finish (record "Release runs of release 1.1"), and trials D1 and D2
+routed run R3's first closure round with only its cleared nets, to trace DRT-1231 (record "ECO 1", section
+DRT-1231).
 
 ## Status
 
@@ -135,6 +136,12 @@ Closed:
 * the 2.1 ps of FF hold that `pix_out_ready` to `u_output.pix_out_valid` lost against R1 (E1 and E1c): the port's
   budget counts from the register at the mean `core_clk` arrival, which moved by 0.2 ps, and another register became
   the reference (record "ECO 1")
+* DRT-1231, traced from the pin and its access points (record "ECO 1", section DRT-1231): incremental routing
+  stops with it when a net's kept via lies on its pin's metal in a router tile of the first iterations that holds
+  none of that pin's access points. On R3's layout, run F6's pin (`u_regs.g_table[10].g_entry[3].entry[1]$_DFF_P_/SE`)
+  has metal east of such a tile edge with no access point there. Trial D1 routed R3's first closure round with only
+  its cleared nets and finished clean; trial D2, the same with one via of that pin's net added east of the edge,
+  stopped with F6's line on F6's pin. Where F6's own routing had laid that via was not read (its database is gone)
 * CI with the ECO level's lock and function checks: 16 passed, 0 failed in 25.8 and 26.9 minutes on commits
   4b79a77 and 97ad8a1 at 3 threads beside run E1, in 26.4 minutes on 06f2afb at 4 threads, in 25.6 minutes
   on ad585b4 at 3 threads beside run R2's first stages, in 20.6 minutes on 96bc483 beside R2's detailed routing,
@@ -152,13 +159,9 @@ Open:
   `signoff/twinspot_dof_eco1.toml`); E1c's 437 sits under the new figure, not under the first
 * the extra bench counts for mutants only outside a release, so at `signoff run --release` the four former
   survivors count against the main bench again (27 of 30, 19 of 20)
-* DRT-1231 in the 1.0 closure stage: trial D1 routed R3's first closure round with only its cleared nets, as F6
-  had, and the router finished clean in four iterations and 44 minutes at 4 threads, without DRT-1231 (R1 routed the
-  whole design again: 84 minutes at 12 threads). On R3's layout, F6's pin has metal across a tile edge of the
-  router's first iterations, in a tile with none of its access points, while the net's via lies in the tile with
-  them; a via of F6's net in the other tile would stop the router as F6's did. F6's database is gone, so that cause
-  is likely, not traced (record "ECO 1", section DRT-1231). The 1.0 stage keeps its full routings, since release
-  1.1 does not change the 1.0 flow
+* the 1.0 closure stage still routes the whole design again in each round (84 and 70 minutes in R1), although
+  trial D1 routed R3's first round with only its touched nets clean in 44 minutes at 4 threads; release 1.1 keeps
+  the 1.0 flow unchanged, so an incremental closure stage that routes everything only on DRT-1231 was not tried
 * CI's 20-minute aim: 25.8, 26.9, 26.4, 25.6 and 20.6 minutes on commits 4b79a77, 97ad8a1, 06f2afb, ad585b4 and
   96bc483 on the last session's machine (30 on 0856b4a, on R1's), and 21.9 minutes on 9ee1730 on this one, 12 to 15 of them
   in placement
