@@ -80,9 +80,10 @@ sign-off (25 to 40 minutes) follow, with release 1.0's sign-off beside the ECO s
 folder did not survive onto the next machine. Run R3 (commit 9ee1730, started at 19:25 UTC on 2026-12-27) repeated
 every R1 figure through detailed routing and its closure stage's first edits, at R1's pace, and was stopped three
 hours in, since it could not end inside the session and trial D1 needed the memory (record "Release runs of
-release 1.1"). No release 1.1 figure
-comes from either run. The targets table above is release 1.0's, from R1. E1c's figures against R1 are in the
-record "ECO 1", and `signoff/pending` is empty.
+release 1.1"). No release 1.1 figure comes from either run. On a machine as fast as the one that ran F8, where a
+full `make signoff` of release 1.0 took about 2 hours 40 minutes, the release run would likely fit in a session
+(an estimate, not a run); on this one it does not. The targets table above is release 1.0's, from R1. E1c's
+figures against R1 are in the record "ECO 1", and `signoff/pending` is empty.
 
 The outline is fixed at 218.862 x 109.62 um (52% utilization of the synthesized cells and macros, derived in
 the plan). The RTL was frozen at commit 3e48ef8 and changed once after the freeze (commit f0bdf1b):
@@ -145,7 +146,7 @@ Closed:
 * CI with the ECO level's lock and function checks: 16 passed, 0 failed in 25.8 and 26.9 minutes on commits
   4b79a77 and 97ad8a1 at 3 threads beside run E1, in 26.4 minutes on 06f2afb at 4 threads, in 25.6 minutes
   on ad585b4 at 3 threads beside run R2's first stages, in 20.6 minutes on 96bc483 beside R2's detailed routing,
-  and in 21.9 minutes on 9ee1730 on this session's machine beside run R3
+  and in 21.9 and 23.3 minutes on 9ee1730 and 7b58bc8 on this session's machine, beside run R3 and trial D2
 
 Open:
 
@@ -163,7 +164,7 @@ Open:
   trial D1 routed R3's first round with only its touched nets clean in 44 minutes at 4 threads; release 1.1 keeps
   the 1.0 flow unchanged, so an incremental closure stage that routes everything only on DRT-1231 was not tried
 * CI's 20-minute aim: 25.8, 26.9, 26.4, 25.6 and 20.6 minutes on commits 4b79a77, 97ad8a1, 06f2afb, ad585b4 and
-  96bc483 on the last session's machine (30 on 0856b4a, on R1's), and 21.9 minutes on 9ee1730 on this one, 12 to 15 of them
+  96bc483 on the last session's machine (30 on 0856b4a, on R1's), and 21.9 and 23.3 minutes on 9ee1730 and 7b58bc8 on this one, 12 to 15 of them
   in placement
 * a full `make signoff` of release 1.0 took 6 hours 39 minutes on R1's machine, whose pace this session's machine
   kept in R3 (2 hours 40 minutes on an earlier, faster one), mostly in detailed routing (116 minutes in R1, 97 in
@@ -208,7 +209,8 @@ this session's slower machine, on commit 0856b4a at 3 threads beside run R1's de
 (14 passed, 0 failed; global placement 17 minutes). With the ECO level's function checks added, it took 25.8 and
 26.9 minutes on commits 4b79a77 and 97ad8a1 beside run E1 (16 passed, 0 failed each), and 25.6 and 20.6 minutes on ad585b4
 and 96bc483 beside run R2 (16 passed, 0 failed each). On this session's machine, on commit 9ee1730 at 3 threads
-beside run R3's first stages, it took 21.9 minutes (16 passed, 0 failed; global placement 12.7 minutes).
+beside run R3's first stages, it took 21.9 minutes (16 passed, 0 failed; global placement 12.7 minutes), and on
+7b58bc8, partly beside trial D2's routing at 8 threads, 23.3 minutes (16 passed, 0 failed).
 
 | command | result |
 |---|---|
