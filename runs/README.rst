@@ -486,7 +486,8 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 
      - 
-     - 0 router violations after 4 iterations (583, 36, 25, 0)
+     - 0 router violations after 4 iterations (583, 36, 25, 0); flow's reading after extraction setup +14.7 ps SS,
+       hold +4.1 ps FF, 0 slew pins
      - 
      - "ECO 1: registered write readies (runs A1 to A3, E1, E1b, H1 to H3 and E1c)"
    * - D2

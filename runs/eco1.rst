@@ -394,6 +394,19 @@ of processor time, a peak of 20.6 GB). R1's stage routed the whole design again 
 and 1:23:50 at 12 threads. So with R3's routing, routing only what the round touched is clean, and DRT-1231 belongs
 to F6's routing, not to the round's edits.
 
+``flow/drt1231_timing.tcl`` extracted D1's routed database as the stage does and printed the stage's reading
+(23:29 to 23:33 UTC)::
+
+    timing: after routing the touched nets only, worst slack ss setup 14.7 ps, ss hold 22.1 ps, ff setup 383.3 ps, ff hold 4.1 ps, 0 slew violations
+
+R1's stage read after the same round's full routing::
+
+    eco: round 2, before, worst slack ss setup 16.4 ps, ss hold 22.6 ps, ff setup 383.3 ps, ff hold 3.6 ps, 1 slew violations
+
+and ran a second round, with another full routing, for that slew pin. On D1's wires no miss is left, so the stage
+would have ended after its first round. These are the flow's readings, not sign-off's; D1's layout was not signed
+off.
+
 Where the router stops with it, read in OpenROAD's public source (``FlexDR.cpp`` and ``FlexDR_init.cpp`` of a
 recent version; the installed build's own source was not read):
 ``FlexDR::main`` turns the first three iterations (tiles of 7 global-routing cells from cells 0, -2 and -5) into
@@ -439,7 +452,8 @@ routed database.
 
 What this leaves: the 1.0 closure stage keeps its full routing in each round, since release 1.1 does not change
 the 1.0 flow, and F6 shows that incremental routing can stop on a routing that took another course. D1 shows that
-on R1's course the incremental routing takes about half the time at a third of the threads. The ECO 1 stage
+on R1's course the incremental routing takes about half the time at a third of the threads, and leaves no miss for
+a second round. The ECO 1 stage
 routes only what it touched, holds every other net as FIXED wiring, and met no DRT-1231 in any trial.
 
 What failed or was not run

@@ -161,8 +161,10 @@ Open:
 * the extra bench counts for mutants only outside a release, so at `signoff run --release` the four former
   survivors count against the main bench again (27 of 30, 19 of 20)
 * the 1.0 closure stage still routes the whole design again in each round (84 and 70 minutes in R1), although
-  trial D1 routed R3's first round with only its touched nets clean in 44 minutes at 4 threads; release 1.1 keeps
-  the 1.0 flow unchanged, so an incremental closure stage that routes everything only on DRT-1231 was not tried
+  trial D1 routed R3's first round with only its touched nets clean in 44 minutes at 4 threads, and the flow's
+  reading of its wires left no miss (setup +14.7 ps SS, hold +4.1 ps FF, 0 slew pins; R1's first round left one
+  slew pin and needed a second round). Release 1.1 keeps the 1.0 flow unchanged, so an incremental closure stage
+  that routes everything again only on DRT-1231 was not tried in a run
 * CI's 20-minute aim: 25.8, 26.9, 26.4, 25.6 and 20.6 minutes on commits 4b79a77, 97ad8a1, 06f2afb, ad585b4 and
   96bc483 on the last session's machine (30 on 0856b4a, on R1's), and 21.9 and 23.3 minutes on 9ee1730 and 7b58bc8 on this one, 12 to 15 of them
   in placement
