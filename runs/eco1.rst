@@ -395,7 +395,7 @@ and 1:23:50 at 12 threads. So with R3's routing, routing only what the round tou
 to F6's routing, not to the round's edits.
 
 ``flow/drt1231_timing.tcl`` extracted D1's routed database as the stage does and printed the stage's reading
-(23:29 to 23:33 UTC)::
+(4 threads, 23:29 to 23:32 UTC)::
 
     timing: after routing the touched nets only, worst slack ss setup 14.7 ps, ss hold 22.1 ps, ff setup 383.3 ps, ff hold 4.1 ps, 0 slew violations
 
