@@ -479,7 +479,8 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 7,165.2 um2 at global route
      - "Release runs of release 1.1 (runs R2 and R3)"
    * - D1
-     - 56e65a0's DRT-1231 trial, on R3's routed database, 4 threads
+     - 56e65a0's DRT-1231 trial, on R3's routed database, 4 threads; its wires read by bab1a2c's
+       ``flow/drt1231_timing.tcl``
      - the 1.0 closure stage's first round with only its 88 cleared nets routed and every other net keeping its
        wires: no DRT-1231
      - 
