@@ -166,8 +166,8 @@ Open:
   slew pin and needed a second round). Release 1.1 keeps the 1.0 flow unchanged, so an incremental closure stage
   that routes everything again only on DRT-1231 was not tried in a run
 * CI's 20-minute aim: 25.8, 26.9, 26.4, 25.6 and 20.6 minutes on commits 4b79a77, 97ad8a1, 06f2afb, ad585b4 and
-  96bc483 on the last session's machine (30 on 0856b4a, on R1's), and 21.9 and 23.3 minutes on 9ee1730 and 7b58bc8 on this one, 12 to 15 of them
-  in placement
+  96bc483 on the last session's machine (30 on 0856b4a, on R1's), and 21.9 and 23.3 minutes on 9ee1730 and 7b58bc8
+  on this one, 12 to 15 of them in placement
 * a full `make signoff` of release 1.0 took 6 hours 39 minutes on R1's machine, whose pace this session's machine
   kept in R3 (2 hours 40 minutes on an earlier, faster one), mostly in detailed routing (116 minutes in R1, 97 in
   R3) and the closure stage's two full routings (84 and 70 minutes in R1)
