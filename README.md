@@ -146,7 +146,7 @@ Closed:
 * CI with the ECO level's lock and function checks: 16 passed, 0 failed in 25.8 and 26.9 minutes on commits
   4b79a77 and 97ad8a1 at 3 threads beside run E1, in 26.4 minutes on 06f2afb at 4 threads, in 25.6 minutes
   on ad585b4 at 3 threads beside run R2's first stages, in 20.6 minutes on 96bc483 beside R2's detailed routing,
-  and in 21.9 and 23.3 minutes on 9ee1730 and 7b58bc8 on this session's machine, beside run R3 and trial D2
+  and in 21.9, 23.3 and 20.8 minutes on 9ee1730, 7b58bc8 and 279e3d1 on this session's machine
 
 Open:
 
@@ -166,8 +166,8 @@ Open:
   slew pin and needed a second round). Release 1.1 keeps the 1.0 flow unchanged, so an incremental closure stage
   that routes everything again only on DRT-1231 was not tried in a run
 * CI's 20-minute aim: 25.8, 26.9, 26.4, 25.6 and 20.6 minutes on commits 4b79a77, 97ad8a1, 06f2afb, ad585b4 and
-  96bc483 on the last session's machine (30 on 0856b4a, on R1's), and 21.9 and 23.3 minutes on 9ee1730 and 7b58bc8
-  on this one, 12 to 15 of them in placement
+  96bc483 on the last session's machine (30 on 0856b4a, on R1's), and 21.9, 23.3 and 20.8 minutes on 9ee1730, 7b58bc8
+  and 279e3d1 on this one, 12 to 15 of them in placement
 * a full `make signoff` of release 1.0 took 6 hours 39 minutes on R1's machine, whose pace this session's machine
   kept in R3 (2 hours 40 minutes on an earlier, faster one), mostly in detailed routing (116 minutes in R1, 97 in
   R3) and the closure stage's two full routings (84 and 70 minutes in R1)
@@ -212,7 +212,9 @@ this session's slower machine, on commit 0856b4a at 3 threads beside run R1's de
 26.9 minutes on commits 4b79a77 and 97ad8a1 beside run E1 (16 passed, 0 failed each), and 25.6 and 20.6 minutes on ad585b4
 and 96bc483 beside run R2 (16 passed, 0 failed each). On this session's machine, on commit 9ee1730 at 3 threads
 beside run R3's first stages, it took 21.9 minutes (16 passed, 0 failed; global placement 12.7 minutes), and on
-7b58bc8, partly beside trial D2's routing at 8 threads, 23.3 minutes (16 passed, 0 failed).
+7b58bc8, partly beside trial D2's routing at 8 threads, 23.3 minutes (16 passed, 0 failed), and on 279e3d1 20.8
+minutes (16 passed, 0 failed). Commits after 279e3d1 change only records, the README and a trial script that no
+CI step runs.
 
 | command | result |
 |---|---|
