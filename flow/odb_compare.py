@@ -4,12 +4,16 @@
 # cannot be read, so that equal content is never reported for a file that was not read. Wires are not compared.
 #
 # Usage: openroad -python -no_splash -exit flow/odb_compare.py A.odb B.odb
+import os
 import sys
 
 import odb
 
 
 def load(path):
+    if not os.path.isfile(path):
+        print(f"odb_compare: {path} does not exist")
+        sys.exit(2)
     db = odb.dbDatabase.create()
     try:
         odb.read_db(db, path)
