@@ -465,7 +465,7 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 49 router violations after 11 iterations, when last read
      - 
-     - "Release runs of release 1.1 (runs R2 and R3)"
+     - "Release runs of release 1.1 (runs R2 to R4)"
    * - R3
      - a clean clone of 9ee1730 with an empty build folder, 12 threads
      - ``make signoff RECORD=1``, a release run of release 1.1, started at 19:25 UTC on 2026-12-27; every figure
@@ -477,7 +477,32 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 0
      - 0 router violations after 14 iterations
      - 7,165.2 um2 at global route
-     - "Release runs of release 1.1 (runs R2 and R3)"
+     - "Release runs of release 1.1 (runs R2 to R4)"
+   * - R4
+     - a clean clone of d492957 with an empty build folder, 12 threads
+     - ``make signoff RECORD=1``, a release run of release 1.1, started at 00:15 UTC on 2026-12-28 to measure the
+       machine; databases equal to R3's byte for byte through the clock tree's first step, the clock tree's
+       database differing in two cells' orientation; detailed routing R3's course; stopped at 02:38 in the closure
+       stage's first round, since it could not end inside the session
+     - -21.1 ps after detailed routing (flow, ``scan_en`` free)
+     - -954.5 ps
+     - -5.6 ps after detailed routing (flow, FF)
+     - 0
+     - 0 router violations after 14 iterations
+     - 7,165.2 um2 at global route
+     - "Release runs of release 1.1 (runs R2 to R4)"
+   * - M1
+     - 30177b5's trial scripts, on a copy of R4's ``4_1_tree.odb``, 4 threads, then one thread per session
+     - the clock tree stage's second step with its database before ``optimize_mirroring`` (final database equal
+       to R3's), and that command alone in 16 fresh sessions with the committed script: R3's result in 9 and
+       R4's in 7, by where the session's memory put the design
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - "Release runs of release 1.1 (runs R2 to R4)"
    * - D1
      - 56e65a0's DRT-1231 trial, on R3's routed database, 4 threads; its wires read by bab1a2c's
        ``flow/drt1231_timing.tcl``

@@ -46,15 +46,16 @@ Total power in the workload window at TT is 43.2 mW, with the SRAMs' share an es
 kit's typical-only models (SRAM estimates 9.42, 3.14 and 1.03 mW in the full, quarter and idle windows).
 
 Runs S1, W1, P1 to P5, C2 to C4, G2 to G5, F1, F2, F2b, E1, S-E1, T1, T3, T4, E2, S-E2, F3, T5, T6, T7, F4, F5, F6,
-F6b, F7, F8, R1, A1 to A3, E1, H1 to H3, E1c, Q1, Q2, R2, R3, D1 and D2 are recorded in `runs/`. F7 and F8, `make signoff
+F6b, F7, F8, R1, A1 to A3, E1, H1 to H3, E1c, Q1, Q2, R2, R3, D1, D2, R4 and M1 are recorded in `runs/`. F7 and F8, `make signoff
 RECORD=1` in clean clones of commits e8f85c4 and 489fb40 with empty build folders, ended before sign-off (record
 "Sixth full pass and the release run"). Run R1, the release run, is the same in a clean clone of commit 0856b4a. It
 ran from 22:20 UTC on 2026-12-26 to 04:59 on 2026-12-27 and gave `SIGNOFF PASS` with every project check passed
 (record "Release run"). Its power ratios and power groups are in that record and in `runs/power_groups_r1.txt`.
 The ECO 1 trials A1 to A3 and H1 to H3 and runs E1 and E1c started from R1's final database (record "ECO 1"). Runs
-R2 and R3, release runs of release 1.1, did not finish (record "Release runs of release 1.1"), and trials D1 and D2
+R2, R3 and R4, release runs of release 1.1, did not finish (record "Release runs of release 1.1"), trials D1 and D2
 routed run R3's first closure round with only its cleared nets, to trace DRT-1231 (record "ECO 1", section
-DRT-1231).
+DRT-1231), and trial M1 found where R3 and R4 first part (record "Release runs of release 1.1", section "Where two
+runs of one commit first part").
 
 ## Status
 
@@ -72,17 +73,20 @@ has run on R1's final database: run E1c (commit 8213ff6, 7 threads) routed the t
 held as FIXED wiring and left no router violation, and sign-off of its layout read `SIGNOFF OPEN twinspot_dof_eco1:
 29 passed; open: record`, with every project check passed on the layout. `record` is open only because
 `runs/signoff.csv` gets the level's row from the release run. That release run, one `make signoff RECORD=1` of
-both levels from an empty build folder, takes about 7 hours 20 minutes on this machine, which does not fit in one
-working session here: a session lasts at most eight hours and lands within six, and a stop ends every run. Release
-1.0's stages to its GDS took 5 hours 58 minutes in R1, then the ECO stage (57 minutes in E1c) and the ECO level's
+both levels from an empty build folder, takes 7 hours 10 to 20 minutes on this kind of machine, which does not fit
+in one working session here: a session lasts at most eight hours and lands within six, and a stop ends every run.
+Release 1.0's stages to its GDS took 5 hours 58 minutes in R1, then the ECO stage (57 minutes in E1c) and the ECO level's
 sign-off (25 to 40 minutes) follow, with release 1.0's sign-off beside the ECO stage; most of the time is release
 1.0's unchanged flow. Run R2 (commit ad585b4) ended in detailed routing when its machine stopped, and its build
 folder did not survive onto the next machine. Run R3 (commit 9ee1730, started at 19:25 UTC on 2026-12-27) repeated
 every R1 figure through detailed routing and its closure stage's first edits, at R1's pace, and was stopped three
-hours in, since it could not end inside the session and trial D1 needed the memory (record "Release runs of
-release 1.1"). No release 1.1 figure comes from either run. On a machine as fast as the one that ran F8, where a
+hours in, since it could not end inside the session and trial D1 needed the memory. Run R4 (commit d492957,
+started at 00:15 UTC on 2026-12-28 on a machine of the same kind) measured this session's machine: it reached the
+end of detailed routing 2 hours 18 minutes in with R3's figures, and was stopped in the closure stage (record
+"Release runs of release 1.1"). No release 1.1 figure comes from any of the three runs. On a machine as fast as the one that ran F8, where a
 full `make signoff` of release 1.0 took about 2 hours 40 minutes, the release run would likely fit in a session
-(an estimate, not a run); on this one it does not. The targets table above is release 1.0's, from R1. E1c's
+(an estimate, not a run); on this kind it does not, so the release is reported blocked on the machine. The
+targets table above is release 1.0's, from R1. E1c's
 figures against R1 are in the record "ECO 1", and `signoff/pending` is empty.
 
 The outline is fixed at 218.862 x 109.62 um (52% utilization of the synthesized cells and macros, derived in
@@ -151,9 +155,12 @@ Closed:
 Open:
 
 * release 1.1 is not declared: its release run, one `make signoff RECORD=1` of both levels from an empty build
-  folder, takes about 7 hours 20 minutes on this machine and cannot end inside a session here. R2 was lost with its
-  machine and R3 was stopped three hours in (record "Release runs of release 1.1"). Until a release run records the
-  ECO level's row in `runs/signoff.csv`, sign-off's `record` check of that level fails on any other run
+  folder, takes 7 hours 10 to 20 minutes on this kind of machine and cannot end inside a session here. R2 was lost
+  with its machine, R3 was stopped three hours in, and R4, on 2026-12-28, kept R3's pace and figures through
+  detailed routing and was stopped 2 hours 23 minutes in (record "Release runs of release 1.1"). Until a release
+  run records the ECO level's row in `runs/signoff.csv`, sign-off's `record` check of that level fails on any
+  other run. The release is reported blocked on that: it needs a machine on which the run ends inside a session,
+  or a change to release 1.0's flow, which release 1.1 keeps unchanged
 * why the mean `core_clk` arrival at FF moved by 0.2 ps in the ECO's layouts, which add no `core_clk` sink, was not
   traced
 * the goal of nets rerouted was raised from 400 to 480 once sign-off was seen to count removed nets (reason in
@@ -168,12 +175,17 @@ Open:
 * CI's 20-minute aim: 25.8, 26.9, 26.4, 25.6 and 20.6 minutes on commits 4b79a77, 97ad8a1, 06f2afb, ad585b4 and
   96bc483 on the last session's machine (30 on 0856b4a, on R1's), and 21.9, 23.3 and 20.8 minutes on 9ee1730, 7b58bc8
   and 279e3d1 on this one, 12 to 15 of them in placement
-* a full `make signoff` of release 1.0 took 6 hours 39 minutes on R1's machine, whose pace this session's machine
-  kept in R3 (2 hours 40 minutes on an earlier, faster one), mostly in detailed routing (116 minutes in R1, 97 in
-  R3) and the closure stage's two full routings (84 and 70 minutes in R1)
+* a full `make signoff` of release 1.0 took 6 hours 39 minutes on R1's machine, whose pace the machines of R3 and
+  R4 kept (2 hours 40 minutes on an earlier, faster one), mostly in detailed routing (116 minutes in R1, 97 in
+  R3, 89 in R4) and the closure stage's two full routings (84 and 70 minutes in R1)
 * a run does not repeat exactly at the pinned thread count: from placement on the databases of runs F6, F7 and F8
-  differ in their bytes with equal stage reports, and detailed routing took F5's course in F8, R1 and R3 (14
-  iterations, every count equal) and another in F6 and R2 (23 in F6); the source of the difference was not traced
+  differ in their bytes with equal stage reports, and detailed routing took F5's course in F8, R1, R3 and R4 (14
+  iterations, every count equal) and another in F6 and R2 (23 in F6). R3 and R4 first part in the clock tree
+  stage, in two cells' orientation. Trial M1 traced that to `optimize_mirroring`, whose choices follow where the
+  session's memory puts the design's objects: on one input database it wrote R3's result or R4's by that alone
+  (record "Release runs of release 1.1", section "Where two runs of one commit first part"). The flow runs the
+  command at the end of placement and of the clock tree stage; it is kept, since removing it changes the 1.0
+  database. Whether F6's and R2's routing course came from it was not traced
 * the quarter-load ratio of release 1.0 passes by about 0.05 mW of fixed power (39.61% against 40%). The
   through-bus's run from its west-edge pins to its first stage in the north band now costs about what F2's
   inter-stage nets did (power groups in the records of F6b and R1)
@@ -243,7 +255,9 @@ database and reruns only when the content of its inputs changes. The thread coun
 Synthesis, the floorplan and global placement then repeat byte for byte. From placement on, runs F6, F7 and F8 wrote
 databases that differ in their bytes while every stage report through global route was equal line for line, and
 detailed routing took different courses (run record "Sixth full pass and the release run"). The release run R1's
-stage reports equal theirs through global route, and its detailed routing took F8's course.
+stage reports equal theirs through global route, and its detailed routing took F8's course. Runs R3 and R4 were
+equal byte for byte through the clock tree's first step and first parted at the clock tree stage's
+`optimize_mirroring`, whose choices follow the session's memory layout (record "Release runs of release 1.1").
 
 ## Layout of the repository
 
