@@ -503,6 +503,18 @@ core's size. The records beside this table give the tool's lines, the diagnosis 
      - 
      - 
      - "Release runs of release 1.1 (runs R2 to R4)"
+   * - M2
+     - the flow's detailed routing step (``flow/detail_route.tcl``, unchanged since d492957) on a copy of R4's
+       ``5_1_grt.odb``, 12 threads, fresh session
+     - detailed routing again on R4's input: R4's 14 iterations count for count, database, DEF and netlist equal
+       to R4's byte for byte, SPEF equal but for its date line
+     - -21.1 ps (flow, ``scan_en`` free)
+     - -954.5 ps
+     - -5.6 ps (flow, FF)
+     - 
+     - 0 router violations after 14 iterations
+     - 
+     - "Release runs of release 1.1 (runs R2 to R4)"
    * - D1
      - 56e65a0's DRT-1231 trial, on R3's routed database, 4 threads; its wires read by bab1a2c's
        ``flow/drt1231_timing.tcl``

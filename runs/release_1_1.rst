@@ -208,6 +208,14 @@ so the global route databases hold equal instances. The stage's first global rou
 and differs by three vias; its last one, and detailed routing's course, are equal. Whether the different courses of
 runs F6 and R2 came from this command was not traced.
 
+Trial M2 routed R4's global route database again with the flow's own detailed routing step
+(``flow/detail_route.tcl`` of commit b8a7d5f, which no commit since R4's has changed), at 12 threads in a fresh
+session, from 02:39 to 04:16 UTC, partly beside a CI run at 3 threads. The router read R4's 14 iterations count for
+count (17675 ... 21 0) in 1:28:17, and the stage wrote a database, DEF and netlist equal to R4's byte for byte,
+every report equal, and a SPEF that differs from R4's only in its ``*DATE`` line. On equal input at the pinned
+thread count, detailed routing thus repeated exactly, in this one repetition. R3's routed database, whose global
+route database differs from R4's (above), differs from both.
+
 Release 1.1 keeps release 1.0's flow unchanged, so the flow still runs ``optimize_mirroring``; taking it out, or
 running it where its choices do not depend on the heap, would change the 1.0 database. The cause is written down
 here and listed as open.
@@ -245,5 +253,7 @@ What was not run
 * R3's databases were not compared with R1's byte for byte (R1's build folder is gone).
 * R4's routed database was compared with R3's by its instances and nets, not by its wires; the two files differ
   by 4 bytes in size.
+* Trial M2 is one repetition of detailed routing; whether the router repeats at other thread counts, or on the
+  closure stage's routings, was not tried.
 * Trial M1's pre-mirroring database was not compared with R3's or R4's (neither run wrote one); the equal logs up
   to ``optimize_mirroring`` and M1's final database, equal to R3's, are what ties it to them.

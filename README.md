@@ -46,7 +46,7 @@ Total power in the workload window at TT is 43.2 mW, with the SRAMs' share an es
 kit's typical-only models (SRAM estimates 9.42, 3.14 and 1.03 mW in the full, quarter and idle windows).
 
 Runs S1, W1, P1 to P5, C2 to C4, G2 to G5, F1, F2, F2b, E1, S-E1, T1, T3, T4, E2, S-E2, F3, T5, T6, T7, F4, F5, F6,
-F6b, F7, F8, R1, A1 to A3, E1, H1 to H3, E1c, Q1, Q2, R2, R3, D1, D2, R4 and M1 are recorded in `runs/`. F7 and F8, `make signoff
+F6b, F7, F8, R1, A1 to A3, E1, H1 to H3, E1c, Q1, Q2, R2, R3, D1, D2, R4, M1 and M2 are recorded in `runs/`. F7 and F8, `make signoff
 RECORD=1` in clean clones of commits e8f85c4 and 489fb40 with empty build folders, ended before sign-off (record
 "Sixth full pass and the release run"). Run R1, the release run, is the same in a clean clone of commit 0856b4a. It
 ran from 22:20 UTC on 2026-12-26 to 04:59 on 2026-12-27 and gave `SIGNOFF PASS` with every project check passed
@@ -54,8 +54,8 @@ ran from 22:20 UTC on 2026-12-26 to 04:59 on 2026-12-27 and gave `SIGNOFF PASS` 
 The ECO 1 trials A1 to A3 and H1 to H3 and runs E1 and E1c started from R1's final database (record "ECO 1"). Runs
 R2, R3 and R4, release runs of release 1.1, did not finish (record "Release runs of release 1.1"), trials D1 and D2
 routed run R3's first closure round with only its cleared nets, to trace DRT-1231 (record "ECO 1", section
-DRT-1231), and trial M1 found where R3 and R4 first part (record "Release runs of release 1.1", section "Where two
-runs of one commit first part").
+DRT-1231), trial M1 found where R3 and R4 first part, and trial M2 routed R4's global route database again
+(record "Release runs of release 1.1", section "Where two runs of one commit first part").
 
 ## Status
 
@@ -64,30 +64,30 @@ gave `SIGNOFF PASS` (27 checks passed) with the scan shift simulation, the four-
 and both power ratios passed, and `signoff/pending` empty. `make handoff` on R1's final database wrote every view
 and each read-back passed. Release 1.0 is signed off.
 
-Release 1.1 registers the AXI write readies, which release 1.0 drove combinationally from the write valids (the
-AMBA AXI protocol specification allows no combinational path from inputs to outputs). It is made as ECO 1 on the
-1.0 database, at the level `twinspot_dof_eco1` with its own sign-off configuration: the 1.0 RTL, constraints and
-flow scripts are unchanged, and the RTL and testbench changes are patches in `eco/` that make applies to a copy
-(record "ECO 1", plan section "Release 1.1: registered write readies"). Release 1.1 is not declared. Its ECO stage
-has run on R1's final database: run E1c (commit 8213ff6, 7 threads) routed the touched nets with every other net
-held as FIXED wiring and left no router violation, and sign-off of its layout read `SIGNOFF OPEN twinspot_dof_eco1:
-29 passed; open: record`, with every project check passed on the layout. `record` is open only because
-`runs/signoff.csv` gets the level's row from the release run. That release run, one `make signoff RECORD=1` of
-both levels from an empty build folder, takes 7 hours 10 to 20 minutes on this kind of machine, which does not fit
-in one working session here: a session lasts at most eight hours and lands within six, and a stop ends every run.
-Release 1.0's stages to its GDS took 5 hours 58 minutes in R1, then the ECO stage (57 minutes in E1c) and the ECO level's
+Release 1.1 registers the AXI write readies, which release 1.0 drove combinationally from the write valids (the AMBA
+AXI protocol specification allows no combinational path from inputs to outputs). It is made as ECO 1 on the 1.0
+database, at the level `twinspot_dof_eco1` with its own sign-off configuration: the 1.0 RTL, constraints and flow
+scripts are unchanged, and the RTL and testbench changes are patches in `eco/` that make applies to a copy (record
+"ECO 1", plan section "Release 1.1: registered write readies"). Release 1.1 is not declared. Its ECO stage has run
+on R1's final database: run E1c (commit 8213ff6, 7 threads) routed the touched nets with every other net held as
+FIXED wiring and left no router violation, and sign-off of its layout read `SIGNOFF OPEN twinspot_dof_eco1: 29
+passed; open: record`, with every project check passed on the layout. `record` is open only because
+`runs/signoff.csv` gets the level's row from the release run. That release run, one `make signoff RECORD=1` of both
+levels from an empty build folder, takes 7 hours 10 to 20 minutes on this kind of machine, which does not fit in one
+working session here: a session lasts at most eight hours and lands within six, and a stop ends every run. Release
+1.0's stages to its GDS took 5 hours 58 minutes in R1, then the ECO stage (57 minutes in E1c) and the ECO level's
 sign-off (25 to 40 minutes) follow, with release 1.0's sign-off beside the ECO stage; most of the time is release
 1.0's unchanged flow. Run R2 (commit ad585b4) ended in detailed routing when its machine stopped, and its build
 folder did not survive onto the next machine. Run R3 (commit 9ee1730, started at 19:25 UTC on 2026-12-27) repeated
 every R1 figure through detailed routing and its closure stage's first edits, at R1's pace, and was stopped three
-hours in, since it could not end inside the session and trial D1 needed the memory. Run R4 (commit d492957,
-started at 00:15 UTC on 2026-12-28 on a machine of the same kind) measured this session's machine: it reached the
-end of detailed routing 2 hours 18 minutes in with R3's figures, and was stopped in the closure stage (record
-"Release runs of release 1.1"). No release 1.1 figure comes from any of the three runs. On a machine as fast as the one that ran F8, where a
-full `make signoff` of release 1.0 took about 2 hours 40 minutes, the release run would likely fit in a session
-(an estimate, not a run); on this kind it does not, so the release is reported blocked on the machine. The
-targets table above is release 1.0's, from R1. E1c's
-figures against R1 are in the record "ECO 1", and `signoff/pending` is empty.
+hours in, since it could not end inside the session and trial D1 needed the memory. Run R4 (commit d492957, started
+at 00:15 UTC on 2026-12-28 on a machine of the same kind) measured that machine: it reached the end of
+detailed routing 2 hours 18 minutes in with R3's figures, and was stopped in the closure stage (record "Release runs
+of release 1.1"). No release 1.1 figure comes from any of the three runs. On a machine as fast as the one that ran
+F8, where a full `make signoff` of release 1.0 took about 2 hours 40 minutes, the release run would likely fit in a
+session (an estimate, not a run); on this kind it does not, so the release is reported blocked on the machine. The
+targets table above is release 1.0's, from R1. E1c's figures against R1 are in the record "ECO 1", and
+`signoff/pending` is empty.
 
 The outline is fixed at 218.862 x 109.62 um (52% utilization of the synthesized cells and macros, derived in
 the plan). The RTL was frozen at commit 3e48ef8 and changed once after the freeze (commit f0bdf1b):
@@ -150,7 +150,8 @@ Closed:
 * CI with the ECO level's lock and function checks: 16 passed, 0 failed in 25.8 and 26.9 minutes on commits
   4b79a77 and 97ad8a1 at 3 threads beside run E1, in 26.4 minutes on 06f2afb at 4 threads, in 25.6 minutes
   on ad585b4 at 3 threads beside run R2's first stages, in 20.6 minutes on 96bc483 beside R2's detailed routing,
-  and in 21.9, 23.3 and 20.8 minutes on 9ee1730, 7b58bc8 and 279e3d1 on this session's machine
+  and in 21.9, 23.3 and 20.8 minutes on 9ee1730, 7b58bc8 and 279e3d1 on the last session's machine, and in 27.0
+  minutes on b8a7d5f at 3 threads beside trial M2's routing at 12 threads on this one
 
 Open:
 
@@ -173,8 +174,9 @@ Open:
   slew pin and needed a second round). Release 1.1 keeps the 1.0 flow unchanged, so an incremental closure stage
   that routes everything again only on DRT-1231 was not tried in a run
 * CI's 20-minute aim: 25.8, 26.9, 26.4, 25.6 and 20.6 minutes on commits 4b79a77, 97ad8a1, 06f2afb, ad585b4 and
-  96bc483 on the last session's machine (30 on 0856b4a, on R1's), and 21.9, 23.3 and 20.8 minutes on 9ee1730, 7b58bc8
-  and 279e3d1 on this one, 12 to 15 of them in placement
+  96bc483 on an earlier session's machine (30 on 0856b4a, on R1's), 21.9, 23.3 and 20.8 minutes on 9ee1730, 7b58bc8
+  and 279e3d1 on the last session's, and 27.0 on b8a7d5f on this one beside a 12-thread routing, 12 to 16 of them
+  in placement
 * a full `make signoff` of release 1.0 took 6 hours 39 minutes on R1's machine, whose pace the machines of R3 and
   R4 kept (2 hours 40 minutes on an earlier, faster one), mostly in detailed routing (116 minutes in R1, 97 in
   R3, 89 in R4) and the closure stage's two full routings (84 and 70 minutes in R1)
@@ -185,7 +187,9 @@ Open:
   session's memory puts the design's objects: on one input database it wrote R3's result or R4's by that alone
   (record "Release runs of release 1.1", section "Where two runs of one commit first part"). The flow runs the
   command at the end of placement and of the clock tree stage; it is kept, since removing it changes the 1.0
-  database. Whether F6's and R2's routing course came from it was not traced
+  database. Trial M2 routed R4's global route database again at 12 threads and wrote R4's routed database byte
+  for byte, so detailed routing repeated on equal input in that one repetition. Whether F6's and R2's routing
+  course came from `optimize_mirroring` was not traced
 * the quarter-load ratio of release 1.0 passes by about 0.05 mW of fixed power (39.61% against 40%). The
   through-bus's run from its west-edge pins to its first stage in the north band now costs about what F2's
   inter-stage nets did (power groups in the records of F6b and R1)
@@ -222,11 +226,12 @@ and on 9398e4d, b3022e3 and e6b6ac4, beside run F8, 13.0, 11.7 and 13.3 minutes 
 this session's slower machine, on commit 0856b4a at 3 threads beside run R1's detailed routing, it took 30 minutes
 (14 passed, 0 failed; global placement 17 minutes). With the ECO level's function checks added, it took 25.8 and
 26.9 minutes on commits 4b79a77 and 97ad8a1 beside run E1 (16 passed, 0 failed each), and 25.6 and 20.6 minutes on ad585b4
-and 96bc483 beside run R2 (16 passed, 0 failed each). On this session's machine, on commit 9ee1730 at 3 threads
+and 96bc483 beside run R2 (16 passed, 0 failed each). On the machine of 2026-12-27, on commit 9ee1730 at 3 threads
 beside run R3's first stages, it took 21.9 minutes (16 passed, 0 failed; global placement 12.7 minutes), and on
 7b58bc8, partly beside trial D2's routing at 8 threads, 23.3 minutes (16 passed, 0 failed), and on 279e3d1 20.8
-minutes (16 passed, 0 failed). Commits after 279e3d1 change only records, the README and a trial script that no
-CI step runs.
+minutes (16 passed, 0 failed). On the machine of 2026-12-28, on commit b8a7d5f at 3 threads beside trial M2's
+detailed routing at 12 threads, it took 27.0 minutes (16 passed, 0 failed; global placement 16.3 minutes). Commits
+after b8a7d5f change only records and the README.
 
 | command | result |
 |---|---|
