@@ -5,6 +5,9 @@ Each run below took the full design (``LANES = 2``) as far as the stage named. T
 with ideal clocks until the clock tree exists, and hold is at FF. Area is the placed standard-cell area, with the
 core's size. The records beside this table give the tool's lines, the diagnosis and the fix.
 
+The trial scripts that the records name as ``flow/drt1231_*``, ``flow/repeat_trial_*`` and ``flow/odb_compare.py``
+were moved to ``trials/`` after commit ed855b4. No stage reads that folder (see its README).
+
 .. list-table::
    :header-rows: 1
 

@@ -1,4 +1,4 @@
-# Trace of a pin that the router named in DRT-1231 (no access point), for the trial flow/drt1231_trial.tcl.
+# Trace of a pin that the router named in DRT-1231 (no access point), for the trial trials/drt1231_trial.tcl.
 #
 # Reads the trial's edited database (the state that the router started from) and prints, for the pin: its cell,
 # master, orientation and placement; whether the trial changed that cell or cleared that net; the pin's shapes;
@@ -6,7 +6,7 @@
 # cell grid lines near it; and every wire or via of any net within 0.3 um of the pin's shapes. A pin name that
 # the database does not hold, or a pin without shapes, is an error.
 #
-# Usage: openroad -python -no_splash -exit flow/drt1231_trace.py
+# Usage: openroad -python -no_splash -exit trials/drt1231_trace.py
 #   TRACE_DB    the edited database (drt1231_edited.odb)
 #   TRACE_PIN   file holding the router's pin name (drt1231_pin.txt), as the router printed it
 #   TRACE_DIR   folder with the trial's drt1231_changed.txt and drt1231_cleared.txt

@@ -1,5 +1,5 @@
 # Scan of a routed database for pins that can stop an incremental detailed routing with DRT-1231, for the trial
-# flow/drt1231_trial.tcl.
+# trials/drt1231_trial.tcl.
 #
 # In an incremental routing, a router worker takes as terminals the pins on which a net's kept wires end inside
 # its route box, and it stops with DRT-1231 when none of such a pin's access points lies inside that box (the
@@ -11,7 +11,7 @@
 # A pin with contacts but no such access point at all is reported too. The contacts of nets listed in SKIP_NETS
 # (the nets whose wires the trial cleared) are left out, as those nets have no wires in the trial.
 #
-# Usage: openroad -python -no_splash -exit flow/drt1231_scan.py
+# Usage: openroad -python -no_splash -exit trials/drt1231_scan.py
 #   SCAN_DB    the database to scan
 #   SCAN_TILE  tile size in global-routing cells (7)
 #   SCAN_OFFSET  the first tile's cell (0)

@@ -1,6 +1,6 @@
 # Trial, not a stage of the flow: optimize_mirroring alone on one database, as the clock tree stage runs it after
 # its last legalization, written to a new database. Run on the same input in several fresh sessions, it shows
-# whether the command gives the same orientations each time (flow/odb_compare.py compares the outputs).
+# whether the command gives the same orientations each time (trials/odb_compare.py compares the outputs).
 #
 # With MIRROR_SEED set, the session first takes 4,000 blocks of memory of random sizes (Tcl strings of 1 to 64 kB)
 # and gives back a random half of them, so that the heap has holes of many sizes between held blocks and the
@@ -9,7 +9,7 @@
 #
 # Usage, from the project's root, with the variables that make exports to the flow's stages:
 #   MIRROR_IN=<database> MIRROR_OUT=<database> [MIRROR_SEED=<n>] openroad -no_init -no_splash -exit -threads 1 \
-#     flow/repeat_trial_mirror.tcl
+#     trials/repeat_trial_mirror.tcl
 source flow/lib.tcl
 read_libraries
 set held {}

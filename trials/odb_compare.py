@@ -3,7 +3,7 @@
 # the counts and the first differing instances and nets, and exits 1 when anything differs and 2 when a database
 # cannot be read, so that equal content is never reported for a file that was not read. Wires are not compared.
 #
-# Usage: openroad -python -no_splash -exit flow/odb_compare.py A.odb B.odb
+# Usage: openroad -python -no_splash -exit trials/odb_compare.py A.odb B.odb
 import os
 import sys
 

@@ -1,10 +1,10 @@
-# Trial, not a stage of the flow: the closure round's reading of a database that flow/drt1231_trial.tcl routed
+# Trial, not a stage of the flow: the closure round's reading of a database that trials/drt1231_trial.tcl routed
 # (drt1231_routed.odb), so that routing only the touched nets can be compared with the stage's full routing. It
 # extracts the wires as flow/eco.tcl does after its routing and prints the stage's line of worst slacks: setup with
 # scan_en low, hold with scan_en low and high, at SS and FF, and the slew violations.
 #
 # Usage, from the project's root, with the variables that make exports to the flow's stages:
-#   BUILD=<trial folder> openroad -no_init -no_splash -exit -threads N flow/drt1231_timing.tcl
+#   BUILD=<trial folder> openroad -no_init -no_splash -exit -threads N trials/drt1231_timing.tcl
 source flow/lib.tcl
 source flow/twinspot_dof/setup.tcl
 source flow/twinspot_dof/clock.tcl

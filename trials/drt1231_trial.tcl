@@ -7,10 +7,10 @@
 #
 # Usage, from the project's root, with the variables that make exports to the flow's stages:
 #   BUILD=<folder holding 5_route.odb and 5_route.spef> openroad -no_init -no_splash -exit -threads 4 \
-#     -log <folder>/drt1231_trial.log flow/drt1231_trial.tcl
+#     -log <folder>/drt1231_trial.log trials/drt1231_trial.tcl
 # Writes in BUILD: drt1231_edited.odb (the round's edits, before routing), drt1231_router.txt (the router's
 # output), drt1231_pin.txt (the pin named by DRT-1231, or nothing when the router did not stop), and
-# drt1231_routed.odb when the router finished. flow/drt1231_trace.py reads the first and the third.
+# drt1231_routed.odb when the router finished. trials/drt1231_trace.py reads the first and the third.
 source flow/lib.tcl
 source flow/twinspot_dof/setup.tcl
 source flow/twinspot_dof/clock.tcl

@@ -1,8 +1,8 @@
-# Probe of flow/drt1231_scan.py: writes a copy of a database in which one net has an added VIA12 at a given point,
+# Probe of trials/drt1231_scan.py: writes a copy of a database in which one net has an added VIA12 at a given point,
 # so that the scan can be seen to report a via on a pin in a tile without the pin's access points. The copy is a
 # bad input made for that purpose and is never used by the flow.
 #
-# Usage: openroad -python -no_splash -exit flow/drt1231_scan_probe.py
+# Usage: openroad -python -no_splash -exit trials/drt1231_scan_probe.py
 #   PROBE_IN    database to copy
 #   PROBE_OUT   the copy with the added via
 #   PROBE_NET   net that gets the via
