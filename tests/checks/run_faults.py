@@ -3,6 +3,7 @@ import os
 import re
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -43,12 +44,16 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     intact = {'ODB': os.environ['ODB'], 'REGIONS': os.environ['REGIONS'], 'SETTINGS': os.environ['SETTINGS']}
 
+    jobs = int(os.environ.get('CHECK_JOBS', '1'))
+    if jobs < 1:
+        sys.exit(f'error: CHECK_JOBS is {jobs}, below 1')
+
     baseline = {}
     for checker in (CHECK_FLOORPLAN, REPORT_PLACEMENT):
         baseline[checker] = openroad(checker, intact)[1]
 
-    failed = 0
-    for checker, fault, expected in CASES:
+    def run_case(checker, fault, expected):
+        """Returns the lines to print and whether the case failed."""
         inputs = dict(intact)
         if fault == 'settings_m9':
             settings = work / 'settings_m9.mk'
@@ -61,31 +66,33 @@ def main():
         elif fault == 'regions_missing':
             inputs['REGIONS'] = str(work / 'no_regions.tcl')
         elif fault == 'regions_shifted':
-            shifted = work / 'regions_shifted.tcl'
+            shifted = work / f'regions_shifted_{checker.stem}.tcl'
             shifted.write_text(f'source {Path(intact["REGIONS"]).resolve()}\n'
                                'dict set regions west [lmap value [dict get $regions west] {expr {$value + 1.0}}]\n')
             inputs['REGIONS'] = str(shifted)
         else:
             code, log = openroad(BREAK, {**intact, 'FAULT': fault, 'OUT_DIR': str(work)})
             if code != 0:
-                print(f'FAIL {checker.stem} {fault}: the broken copy was not written')
-                print(log[-2000:])
-                failed += 1
-                continue
+                return [f'FAIL {checker.stem} {fault}: the broken copy was not written', log[-2000:]], True
             inputs['ODB'] = str(work / f'{fault}.odb')
         code, log = openroad(checker, inputs)
         if fault == 'cell_in_halo' and 'cells are not legalized' in log:
-            print(f'FAIL {checker.stem} {fault}: keep-outs are judged only on a legalized database, not on {intact["ODB"]}')
-            failed += 1
-        elif re.search(expected, baseline[checker]):
-            print(f'FAIL {checker.stem} {fault}: the intact design already prints {expected}')
-            failed += 1
-        elif code == 0 or not re.search(expected, log):
-            print(f'FAIL {checker.stem} {fault}: exit {code}, expected a non-zero exit and {expected}')
-            print(log[-2000:])
-            failed += 1
-        else:
-            print(f'PASS {checker.stem} {fault}')
+            return [f'FAIL {checker.stem} {fault}: keep-outs are judged only on a legalized database, '
+                    f'not on {intact["ODB"]}'], True
+        if re.search(expected, baseline[checker]):
+            return [f'FAIL {checker.stem} {fault}: the intact design already prints {expected}'], True
+        if code == 0 or not re.search(expected, log):
+            return [f'FAIL {checker.stem} {fault}: exit {code}, expected a non-zero exit and {expected}',
+                    log[-2000:]], True
+        return [f'PASS {checker.stem} {fault}'], False
+
+    # The cases are independent: each writes its own broken copy. They run JOBS at a time and report in order.
+    failed = 0
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        for lines, case_failed in pool.map(lambda case: run_case(*case), CASES):
+            for line in lines:
+                print(line)
+            failed += case_failed
     sys.exit(1 if failed else 0)
 
 
