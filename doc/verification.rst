@@ -190,6 +190,38 @@ are those of run R1, and that is what binds at a release. The four checks passed
      - 509 of 509, 157 of 157
      - 509 of 509, 157 of 157
 
+Why the main testbench does not carry these checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 was to move the gate-cycle and bank-enable checks, with the runs ``spaced`` and ``stalls``, into the
+main testbench, so that it alone catches the four mutants at a release. This was tried on commit 915a752 and not
+committed; the change is kept as ``trials/main_bench_probes.patch``. It put the probe package, the two probe modules
+and binds to every clock-gate cell type of the kit (30 types, so that a gate resized by the flow keeps its probe in
+a netlist) and to ``fakeram_256x128`` into ``tb/twinspot_dof_tb.sv``, appended the sequence of run ``spaced`` to run
+``idle`` (its 4,000-cycle power window counted as the first idle window), and put the sequence of run ``stalls`` at
+the start of both ``stalls`` runs. On the RTL all 12 runs passed, with 158 gates seen and the checks made over 4
+tiles in each of the three runs. Sign-off's design check then failed the bench::
+
+   FAIL  design       13 of 14 items passed, 9 s
+           fail bench/inside: 31 places where the bench reaches inside the design: tb/twinspot_dof_tb.sv:91 bind
+           ICGx1_ASAP7_75t_L, tb/twinspot_dof_tb.sv:92 bind ICGx1_ASAP7_75t_R, ... and 26 more
+
+The main testbench may not reach inside the design ('signoff help function', section design), and a bind does. The
+four mutants changed no output port in any cycle of the 12 runs (the port logs above), and they change clock and
+bank enables, which save power without changing function, so a test at the ports is not expected to catch them; that
+was reasoned for one of them and not proved for the others. For the coefficient unit's region gate, for example, the inverted reset input leaves the gate open whenever the unit holds a valid beat, so the unit's valid
+flops still take their reset, and the only change is that the gate stays open outside reset. A probe placed inside
+a model of a kit cell or macro would pass the design check, but it would reach inside the design all the same, so
+it was not done. The four stay caught by the extra bench alone, which counts outside a release.
+
+With the extra bench taken out of a copy of each sign-off configuration (not committed), the command ::
+
+   signoff run <copy> --only design,bench,coverage,mutants -j 4
+
+gave on commit 915a752, for both levels, 27 of 30 mutants caught over all modules and 19 of 20 in control logic
+(90% and 95%, against sign-off's bars of 26 of 30 and 14 of 20), with these four as the survivors, the same as run
+R1. Coverage and all 12 runs passed at both levels, with 512 cycles per tile.
+
 The project's own checks
 ------------------------
 
