@@ -518,6 +518,30 @@ were moved to ``trials/`` after commit ed855b4. No stage reads that folder (see 
      - 0 router violations after 14 iterations
      - 
      - "Release runs of release 1.1 (runs R2 to R4)"
+   * - B1
+     - 915a752 with ``trials/main_bench_probes.patch`` applied to the main bench; ``signoff run
+       signoff/twinspot_dof.toml --only design,bench``
+     - the gate-cycle and bank-enable checks in the main bench: all 12 runs passed on the RTL, and the design check
+       failed (``bench/inside``, 31 binds)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - verification notes, "Why the main testbench does not carry these checks"
+   * - B2
+     - 915a752, copies of both levels' sign-off configurations without the extra bench, ``--only
+       design,bench,coverage,mutants -j 4``
+     - the mutant check by the main bench alone: 27 of 30 and 19 of 20 at 1.0 and at ECO 1, with R1's four
+       survivors; design, bench and coverage passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - verification notes, "Why the main testbench does not carry these checks"
    * - D1
      - 56e65a0's DRT-1231 trial, on R3's routed database, 4 threads; its wires read by bab1a2c's
        ``flow/drt1231_timing.tcl``
@@ -558,6 +582,40 @@ sessions.
 G2's timing figures come from the repair log before the final route, and G3's from the stage report on the fresh
 routes.
 
+
+CI on a machine of its own
+--------------------------
+
+With ``CI=true``, ``.ci/run`` gives the layout stages the flow's pinned 12 threads and runs the placement checks'
+bad inputs four at a time; without it, as in a session that runs CI beside its layout runs, 3 threads and one at a
+time. One CI run with ``CI=true`` from a clean clone of commit d66c15e, with an empty HOME and nothing else running
+on the machine (15 cores of a 2.0 GHz Xeon, 47 GB), from 04:57:32 UTC on 2026-12-28, took 21 minutes 16 seconds:
+16 passed, 0 failed. The 20-minute aim is missed by 1 minute 16 seconds. The steps' times, each from its own start:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - step
+     - time
+     - beside
+   * - ``synth``
+     - 1:38
+     - ``model-test`` 0:38, ``function`` 3:48 and ``function-eco1`` 3:46, each at ``-j 4``
+   * - ``ci-place`` (floorplan and global placement)
+     - 12:28
+     - the function checks' last two minutes, ``reset-xcheck`` 0:21 and ``reset-xcheck-faults`` 1:07
+   * - ``place``
+     - 3:20
+     - ``scan-shift-faults`` 3:33
+   * - ``scan-shift``
+     - 3:50
+     - ``early`` 1:43, ``placement-faults`` 1:39, ``check-floorplan`` 0:24, ``report-placement`` 0:06
+
+The longest path is synthesis, global placement, detailed placement and the scan shift simulation (1:38 + 12:28 +
+3:20 + 3:50). The function checks took 3:48 against 6:25 beside a routing run, and the placement checks' bad inputs
+1:39 against 4:11 one at a time, but neither is on that path. Global placement is the flow's own stage, which release
+1.1 keeps unchanged, and the scan shift simulation is one Icarus run of the whole placed netlist.
 
 Moved from the README
 ---------------------

@@ -54,22 +54,22 @@ runs of release 1.1").
 
 * release 1.1's release run, above; until it records the ECO level's row in `runs/signoff.csv`, sign-off's `record`
   check of that level fails on any other run
-* the four mutants that change no output port (bank 2 always enabled, the coefficient gate's reset inverted, two row
-  lane gate enables) are caught only by the extra bench `tb/twinspot_dof_power_tb.sv`, which does not count at a
+* the four mutants that change no output port (bank 2 always enabled, the coefficient unit's gate with its reset
+  inverted, two row lane gate enables) are caught only by the extra bench `tb/twinspot_dof_power_tb.sv`, which does not count at a
   release. The main bench may not reach inside the design: with the probes bound in it, sign-off's design check
   fails (`bench/inside`). By the main bench alone, 27 of 30 and 19 of 20 at both levels (bars 26 and 14;
   verification notes, "Why the main testbench does not carry these checks")
 * release 1.0's closure stage routes the whole design again in each round (84 and 70 minutes in R1); an incremental
   stage would change the 1.0 flow, which release 1.1 keeps
-* runs do not repeat byte for byte from the clock tree stage on: `optimize_mirroring` follows the session's memory
-  layout (trial M1); whether F6's and R2's other routing course came from it was not traced
+* runs do not repeat byte for byte at the pinned thread count (F6 to F8 from placement on, R3 and R4 from the clock
+  tree stage); `optimize_mirroring` follows the session's memory layout (trial M1), other causes were not traced
 * the 0.2 ps shift of the mean `core_clk` arrival in the ECO layouts, which add no `core_clk` sink, is not traced
 * the ECO's nets-rerouted goal was raised from 400 to 480 after sign-off was seen to count removed nets (reason in
   `signoff/twinspot_dof_eco1.toml`)
 * the flow's hold repair also buffers `scan_en` paths to `SE` pins, which both sign-off modes hold constant
 * the quarter-load ratio passes by about 0.05 mW (39.61% against 40%)
-* CI's 20-minute aim is not met in the session's own CI runs (20.8 to 27.0 minutes at 3 threads beside layout
-  runs); global placement alone took 10 minutes 20 seconds at 12 threads in R4
+* CI's 20-minute aim: one run alone with `CI=true` on commit d66c15e took 21.3 minutes (16 passed, 0 failed), 12.5
+  of them in floorplan and global placement, the flow's own stages (`runs/README.rst`, "CI on a machine of its own")
 
 ## Tools
 
@@ -86,7 +86,7 @@ generator, sign-off's function checks of both levels, synthesis and placement, `
 database, and the project's floorplan check, placement report, four-state reset check and scan shift simulation,
 each with its bad inputs. With `CI=true` (CI on a machine of its own) the layout stages take 12 threads and the
 placement checks' bad inputs run four at a time; otherwise (beside a session's layout runs) 3 threads and one at a
-time. CI's times are in `runs/README.rst`, section "CI".
+time. CI's times are in `runs/README.rst`, sections "CI on a machine of its own" and "CI".
 
 | command | result |
 |---|---|
