@@ -1,0 +1,58 @@
+Release run of release 1.1 (run R5)
+===================================
+
+Run R5 is ``make signoff RECORD=1`` in a clean clone of commit 563b3b3 (main as the session received it) with an
+empty build folder, at the pinned 12 threads, started at 05:41:21 UTC on 2026-12-28 on a machine of R3's and R4's
+kind (15 cores of an Intel Xeon at 2.00 GHz, 47 GB). The clone and its build folder sit in the machine's cache
+folder, outside the working checkout. From d492957 (R4) to 563b3b3 the commits moved the trial scripts out of
+``flow/``, changed CI's thread counts, the README and the records; no stage of either level changed. Beside the
+run, nothing used more than 3 threads.
+
+This record is written stage by stage, as each database is written. Times are from the run's start.
+
+Stages through placement
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - database written
+     - from the start, R5
+     - from the start, R4 (R3)
+     - R5 against R4 and R3
+     - figures from the stage's report
+   * - synthesis
+     - 05:42:37 (netlist)
+     - 1:16
+     - 1:45 (1:30)
+     - netlist equal to both byte for byte
+     - 46,661 cells, 5,902.7 um2, SLVT 7.3%
+   * - floorplan
+     - 05:43:56
+     - 2:35
+     - 3:23 (2:59)
+     - database equal to both byte for byte
+     - 
+   * - global placement
+     - 05:53:04
+     - 11:43
+     - 13:55 (13:54)
+     - database equal to both byte for byte
+     - west region 52.5%, north band 31.7%
+   * - placement
+     - 05:55:44
+     - 14:23
+     - 17:26 (17:24)
+     - database equal to both byte for byte
+     - 48,674 cells, 6,650.1 um2; setup +5.4 ps at SS, +387.3 ps at FF; west region 55.3%, north band 35.0%,
+       east region 55.3%
+   * - clock tree, first step
+     - 05:56:53
+     - 15:32
+     - 18:42 (18:48)
+     - database equal to both byte for byte
+     - 
+
+Every stage report so far equals R4's byte for byte, and so R1's figures (record "Release run"). This machine ran
+these stages about three minutes faster than R4's.
