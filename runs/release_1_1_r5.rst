@@ -53,6 +53,23 @@ Stages through placement
      - 18:42 (18:48)
      - database equal to both byte for byte
      - 
+   * - clock tree
+     - 06:04:41
+     - 23:20
+     - 29:03 (28:12)
+     - database, netlist, log and every report equal to R4's byte for byte; differs from R3's database in the
+       orientation of two cells, as R4's does
+     - 52,032 cells, 7,214.7 um2; setup +14.8 ps SS; hold +11.4 ps SS, +2.9 ps FF; clock-pin slew 40.1 ps
+   * - global route
+     - 06:20:13
+     - 38:52
+     - 49:22 (47:49)
+     - every report equal to R3's and R4's; the log equal to R4's but for its run-time lines; the database 16 bytes
+       shorter than R4's, with instances and nets equal by content (trials/odb_compare.py)
+     - 52,386 cells, 7,165.2 um2; setup +5.8 ps SS; hold +2.1 ps SS, +2.0 ps FF; no overflow
 
-Every stage report so far equals R4's byte for byte, and so R1's figures (record "Release run"). This machine ran
-these stages about three minutes faster than R4's.
+Every stage report so far equals R4's byte for byte, and with them R1's figures (record "Release run"). The clock
+tree stage's ``optimize_mirroring`` gave R4's result here (HPWL after it 309,235.5 um, against R3's 309,235.7), so
+from the clock tree on R5 follows R4 rather than R3 (record "Release runs of release 1.1 (runs R2 to R4)", section
+"Where two runs of one commit first part"). This machine ran these stages faster than R4's: global route ended
+10 minutes 30 seconds sooner from the start.
