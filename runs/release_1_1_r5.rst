@@ -10,8 +10,8 @@ run, nothing used more than 3 threads.
 
 This record is written stage by stage, as each database is written. Times are from the run's start.
 
-Stages through placement
-------------------------
+Stages through detailed routing
+-------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -67,9 +67,25 @@ Stages through placement
      - every report equal to R3's and R4's; the log equal to R4's but for its run-time lines; the database 16 bytes
        shorter than R4's, with instances and nets equal by content (trials/odb_compare.py)
      - 52,386 cells, 7,165.2 um2; setup +5.8 ps SS; hold +2.1 ps SS, +2.0 ps FF; no overflow
+   * - detailed routing
+     - 07:52:21
+     - 2:11:00
+     - 2:18:22 (2:25:00)
+     - DEF, netlist and every report equal to R4's byte for byte, SPEF equal but for its date line; the database
+       16 bytes shorter than R4's, as at global route
+     - 0 router violations after 14 iterations; on the flow's extraction with ``scan_en`` free, setup -21.1 ps SS
+       (``scan_en`` paths, TNS -954.5 ps), +269.4 ps FF; hold -0.9 ps SS, -5.6 ps FF (TNS -80.7 ps)
 
 Every stage report so far equals R4's byte for byte, and with them R1's figures (record "Release run"). The clock
 tree stage's ``optimize_mirroring`` gave R4's result here (HPWL after it 309,235.5 um, against R3's 309,235.7), so
 from the clock tree on R5 follows R4 rather than R3 (record "Release runs of release 1.1 (runs R2 to R4)", section
 "Where two runs of one commit first part"). This machine ran these stages faster than R4's: global route ended
-10 minutes 30 seconds sooner from the start.
+10 minutes 30 seconds sooner from the start, and detailed routing 7 minutes 22 seconds sooner.
+
+Detailed routing read R1's, R3's and R4's course, iteration for iteration::
+
+    R5  17675 3388 2759 612 313 207 119 82 75 60 31 35 21 0
+    R4  17675 3388 2759 612 313 207 119 82 75 60 31 35 21 0
+
+The router reported 1:27:37 elapsed (R4 1:24:45, R1 1:50:12) and 7:26:16 of processor time, with a peak of
+21.4 GB.
