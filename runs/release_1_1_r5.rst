@@ -89,3 +89,34 @@ Detailed routing read R1's, R3's and R4's course, iteration for iteration::
 
 The router reported 1:27:37 elapsed (R4 1:24:45, R1 1:50:12) and 7:26:16 of processor time, with a peak of
 21.4 GB.
+
+Closure stage, final stage and GDS of release 1.0
+-------------------------------------------------
+
+The closure stage printed R1's lines, round for round::
+
+    eco: round 1, before, worst slack ss setup 6.0 ps, ss hold -0.9 ps, ff setup 383.6 ps, ff hold -3.0 ps, 14 slew violations
+    eco: round 1, 90 new or changed cells, wires cleared on 88 of 175 nets
+    eco: round 1, wires cleared on 52991 more nets, routed again from the guides
+    eco: round 1, 0 router violations
+    eco: round 2, before, worst slack ss setup 16.4 ps, ss hold 22.6 ps, ff setup 383.3 ps, ff hold 3.6 ps, 1 slew violations
+    eco: round 2, 8 new or changed cells, wires cleared on 8 of 16 nets
+    eco: round 2, wires cleared on 53150 more nets, routed again from the guides
+    eco: round 2, 0 router violations
+    eco: round 3, before, worst slack ss setup 9.2 ps, ss hold 21.8 ps, ff setup 383.3 ps, ff hold 4.3 ps, 0 slew violations
+
+and its two full routings took R1's iterations, count for count::
+
+    round 1  17528 3062 2558 376 195 93 88 88 12 9 5 5 1 1 0      1:15:25 elapsed (R1 1:23:50)
+    round 2  17093 3192 2699 406 150 78 22 21 21 0                1:02:49 elapsed
+
+The stage wrote its database after round 1 (09:21:13) and again at the end, at 10:33:57, 4:52:36 from the start
+(R1: 5:49:35), with a peak of 23.4 GB (R1 23.5). The final stage wrote ``6_final.odb`` at 10:37:28 and the GDS at
+10:38:37, 4:57:16 from the start (R1: 5:57:35). The final stage's report, on the flow's extraction with ``scan_en``
+free: 116,973 cells with fill, setup -3.8 ps at SS on ``scan_en`` paths (TNS -52.4 ps; sign-off times ``scan_en``
+in ``shift``), +294.7 ps at FF; hold +21.8 ps SS, +4.3 ps FF; mean register arrival of ``core_clk`` 481.0 ps SS and
+289.8 ps FF, of ``cfg_clk`` 498.6 and 291.1 ps, as R1's sign-off read them (record "ECO 1", section "E1 and E1c
+against R1"). R3 and R4 did not reach this stage, so from here R5 is compared with R1 and E1c.
+
+From 10:38, ``make signoff`` runs release 1.0's sign-off (``-j 4``) beside the ECO 1 stage and the project's checks
+on the 1.0 layout.
