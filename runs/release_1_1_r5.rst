@@ -120,3 +120,209 @@ against R1"). R3 and R4 did not reach this stage, so from here R5 is compared wi
 
 From 10:38, ``make signoff`` runs release 1.0's sign-off (``-j 4``) beside the ECO 1 stage and the project's checks
 on the 1.0 layout.
+
+Release 1.0's sign-off and checks
+---------------------------------
+
+Release 1.0's sign-off ran from 10:38 to 11:12 (34 minutes at ``-j 4``, beside the ECO 1 stage and the 1.0 checks)
+and read every figure that R1's read: setup +9.2 ps at SS, hold +21.8, +11.8 and +4.0 ps at SS, TT and FF, port
+skew 35.9 ps, IR drop 1.30%, 43.2 mW. ``--record`` rewrote the level's 20 rows of ``runs/signoff.csv`` with R1's
+values, so that file's ``twinspot_dof`` rows are unchanged. The project's checks on the 1.0 layout passed with R1's
+figures: scan shift (``PASS 6_final.v, 16 chains, 5831 flops, longest 586, 1236 shift cycles``), the four-state
+reset check (17,328 samples, 0 unknown), the final report (52,481 standard cells, SLVT 7.26%, 99.45% of flops gated,
+west region 57.46%) and both power ratios (39.61% and 6.36%; 11.74, 4.65 and 0.747 mW).
+
+ECO 1 stage
+-----------
+
+The ECO 1 stage (``make eco1-gds``, at 12 threads) ran from 10:38 to 11:20:31, 42 minutes (E1c: 57 at 7 threads),
+and printed E1c's lines::
+
+    eco_patch: 13690 shared endpoints compared: 145 cec, 75 different, 510 exhaustive, 12960 structure; 2 new, 0 gone
+    eco_patch: 77 patch points, 1 new flops, 127 gates, 35147 released nets reusable, script build/twinspot_dof_eco1/patch.tcl
+    eco: 128 cells added by the patch
+    eco: 125 cells swept
+    eco: window 113.821 103.383 135.441 113.97 um, 635 fill cells cleared
+    eco: hold cell u_regs.eco1_hold_08326 on u_regs.bresp_error$_SDFFE_PN0P_/D, -19.5 ps before
+    eco: hold cell u_regs.eco1_hold_18327 on u_regs.write_response$_SDFFE_PN0P_/D, 2.1 ps before
+    eco: hold cell u_regs.eco1_hold_28328 on u_regs.write_ready$_SDFF_PN0_/D, -23.0 ps before
+    eco: 0 cells of the 1.0 database moved
+    eco: 170 touched nets, wires cleared on 39
+    eco route: 52866 nets held as FIXED wiring (53011 entries), 315 to route (145 released), in 39 s
+    eco route: 0 guides of held nets dropped; 6783 held nets within 3.0 um of a routed guide stay FIXED, 46083 become special wires
+    eco route: 1 router violations left after 16 iterations, no held net changed, no routed net within 0.5 um of a held special net
+    eco route: 53179 nets held as FIXED wiring (53179 entries), 2 to route (0 released), in 22 s
+    eco route: 0 guides of held nets dropped; 3983 held nets within 3.0 um of a routed guide stay FIXED, 49196 become special wires
+    eco route: 0 router violations left after 16 iterations, no held net changed, no routed net within 0.5 um of a held special net
+
+The routing step's clearance check, added after E1c, ran here for the first time in a release run, and found no
+routed net within 0.5 um of a held special net in either pass.
+
+Verdicts
+--------
+
+``make signoff`` ended at 11:48:23, 6 hours 7 minutes 2 seconds after its start, in one part (it was not resumed).
+Its lines::
+
+    signoff: gds passed
+    signoff: signoff-run: the sign-off tool says: SIGNOFF PASS twinspot_dof: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    signoff: signoff-run passed
+    signoff: eco1-gds passed
+    signoff: signoff-run-eco1: the sign-off tool says: SIGNOFF PASS twinspot_dof_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    signoff: signoff-run-eco1 passed
+    signoff: scan-shift-final passed
+    signoff: reset-xcheck-final passed
+    signoff: report-final passed
+    signoff: power-ratios-final passed
+    signoff: scan-shift-eco1 passed
+    signoff: reset-xcheck-eco1 passed
+    signoff: report-eco1 passed
+    signoff: power-ratios-eco1 passed
+    12 passed, 0 open, 0 failed
+
+The ECO level's sign-off ran from 11:20 to about 11:48 (``mutants`` last, at 1,594 s). ``record`` is not
+applicable in both because each run wrote its figures (``--record``): the ECO level's 20 rows in
+``runs/signoff.csv`` are new and come from this run. ``lock`` is not applicable because the clone stands outside the
+project's home folder, as in R1; CI runs it in the working checkout. ``make signoff`` runs sign-off without
+``--release``; a run with the release bars was not made. The tool's notes say which of its figures bind at a
+release: mutants 90.0% and 95.0% (27 of 30, 19 of 20) and coverage 100% by the main bench alone, against bars of
+85% and 70%.
+
+Sign-off of the ECO level, mode by mode and corner by corner (worst slack, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS, TT, FF
+     - hold SS, TT, FF
+     - output setup SS, TT, FF
+     - output hold SS, TT, FF
+   * - ``func``
+     - +9.2, +321.6, +393.2
+     - +21.8, +11.8, +1.9
+     - +296.6, +385.7, +439.3
+     - +87.6, +57.0, +39.5
+   * - ``shift``
+     - +678.8, +832.5, +920.7
+     - +21.8, +11.8, +1.9
+     - +7,147.8, +7,246.0, +7,303.5
+     - +87.6, +57.0, +39.5
+
+Clock skew 76.9 ps; port-register skew at SS 36.0 ps for ``core_clk`` (bar 62.5) and 12.4 ps for ``cfg_clk`` (bar
+125), the new ``u_regs.write_ready`` flop being the farthest of the 587 ``cfg_clk`` port registers; mean register
+arrival at SS, TT and FF 481.5, 358.5 and 290.0 ps for ``core_clk`` and 497.8, 366.9 and 290.7 ps for ``cfg_clk``;
+clock-pin slew 44.0 ps at TT; worst slew 278.5 ps at SS with 0 pins over; IR drop 1.30% on VDD and 1.22% on VSS;
+0 routing violations, opens and shorts; 0 DRC markers judged in the 56 windows that the tool drew; frozen 11 of 11
+(0 changes to ports, pins, outline, placement, clock tree and M8, M9, V7, V8); goals 6 of 6: 131 cells added
+(at most 150), 125 removed (at most 150), 0 moved (at most 0), 437 nets rerouted (at most 480).
+
+The project's checks on the ECO level's layout passed: scan shift (``PASS 6_final.v, 16 chains, 5832 flops,
+longest 587, 1238 shift cycles``), the four-state reset check (17,348 samples, 0 unknown), the final report (52,487
+standard cells, SLVT 7.24%, 99.43% of flops gated, west region 57.46%) and both power ratios: full load 11.74 mW,
+quarter load 4.65 mW (39.61%, limit 40%), idle 0.746 mW (6.36%, limit 15%), from the routed netlist with its SPEF at
+TT, every pin annotated; SRAM estimates 9.42, 3.14 and 1.03 mW.
+
+Against R1 and E1c
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure (sign-off unless named)
+     - R1, release 1.0
+     - E1c, ECO 1 on R1's database
+     - R5, ECO 1 level
+   * - setup at SS, TT, FF, ``func``
+     - +9.2, +321.3, +383.3 ps
+     - +9.2, +321.6, +393.2 ps
+     - +9.2, +321.6, +393.2 ps
+   * - hold at SS, TT, FF
+     - +21.8, +11.8, +4.0 ps
+     - +21.8, +11.8, +1.9 ps
+     - +21.8, +11.8, +1.9 ps
+   * - setup in ``shift`` at SS, TT, FF
+     - +677.9, +831.9, +920.2 ps
+     - +678.8, +832.5, +920.7 ps
+     - +678.8, +832.5, +920.7 ps
+   * - clock skew, port skew at SS
+     - 76.9, 35.9 ps
+     - 76.9, 36.0 ps
+     - 76.9, 36.0 ps
+   * - mean ``core_clk`` arrival at SS and FF
+     - 481.0, 289.8 ps
+     - 481.5, 290.0 ps
+     - 481.5, 290.0 ps
+   * - clock-pin slew at TT
+     - 44.0 ps
+     - 44.0 ps
+     - 44.0 ps
+   * - placed standard cells, cell area
+     - 52,481, 7,173.7 um2
+     - 52,487
+     - 52,487, 7,175.0 um2
+   * - cells added, removed, moved; nets rerouted
+     - 
+     - 131, 125, 0; 437
+     - 131, 125, 0; 437
+   * - wire length
+     - 344,705 um
+     - not copied
+     - 345,571 um
+   * - power at TT; full, quarter, idle standard cells
+     - 43.2 mW; 11.74, 4.65, 0.747 mW
+     - 43.2 mW; 11.74, 4.65, 0.746 mW
+     - 43.2 mW; 11.74, 4.65, 0.746 mW
+   * - quarter-load and idle ratios
+     - 39.61%, 6.36%
+     - 39.61%, 6.36%
+     - 39.61%, 6.36%
+   * - IR drop on VDD
+     - 1.30%
+     - 1.30%
+     - 1.30%
+   * - router violations, DRC markers judged
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - verdict
+     - ``SIGNOFF PASS twinspot_dof``
+     - ``SIGNOFF OPEN twinspot_dof_eco1``, ``record`` open
+     - ``SIGNOFF PASS`` for both levels
+
+Every figure of the ECO level equals E1c's, which was made on R1's database: R5's 1.0 database gave the ECO what
+R1's gave it. The worst hold path at FF is still ``pix_out_ready`` to ``u_output.pix_out_valid`` at +1.9 ps, and the
+0.2 ps shift of the mean ``core_clk`` arrival (record "ECO 1") is there again; neither was changed in this release.
+
+Hand-off views
+--------------
+
+``make handoff`` ran in the same clone on the ECO level's final database at 3 threads, from 11:28:50 to 11:34:43,
+beside the ECO level's sign-off, with the final layouts taken as made (``-o``). It wrote every view into
+``build/twinspot_dof_eco1/handoff`` and each read-back, in a session of its own, passed::
+
+    handoff check: build/twinspot_dof_eco1/handoff/twinspot_dof.lef: 227.502 x 113.940 um as the die, 879 signal pins on their edges and layers, VDD and VSS on M9, M1 to M7 blocked over the core
+    handoff check: build/twinspot_dof_eco1/handoff/twinspot_dof.v: 52495 cells linked at SS, 879 ports, no tap, decap or filler
+    handoff check: build/twinspot_dof_eco1/handoff/twinspot_dof_ss.lib: 879 ports of the netlist, each with its direction
+    handoff check: build/twinspot_dof_eco1/handoff/twinspot_dof_ff.lib: 879 ports of the netlist, each with its direction
+    handoff check: build/twinspot_dof_eco1/handoff/twinspot_dof_ss.lib: axi_awready, axi_wready are timed from the rising edge of cfg_clk alone
+    handoff check: build/twinspot_dof_eco1/handoff/twinspot_dof_ff.lib: axi_awready, axi_wready are timed from the rising edge of cfg_clk alone
+    handoff check: build/twinspot_dof_eco1/handoff/twinspot_dof_func.sdc: read with no message, clocks cfg_clk, core_clk
+    handoff check: build/twinspot_dof_eco1/handoff/twinspot_dof_shift.sdc: read with no message, clocks cfg_clk, core_clk
+    handoff check: build/twinspot_dof_eco1/handoff/twinspot_dof_ss.spef: every loaded net annotated, 543 drivers without a load and without parasitics
+    handoff check: build/twinspot_dof_eco1/handoff/twinspot_dof_tt.spef: every loaded net annotated, 543 drivers without a load and without parasitics
+    handoff check: build/twinspot_dof_eco1/handoff/twinspot_dof_ff.spef: every loaded net annotated, 543 drivers without a load and without parasitics
+
+and the hand-off GDS compared equal, byte for byte, with the final GDS. The write handshake's arcs in the two timing
+models are given in the integration notes (section "Hand-off views"). ``make handoff-1.0`` was not run on R5.
+
+What was not run or not done
+----------------------------
+
+* ``signoff run --release`` (the release bars) was not run on either level.
+* R5's databases after detailed routing were not compared with R1's byte for byte (R1's build folder is gone); the
+  comparison is by the stage lines and sign-off's figures above.
+* No layout picture was drawn from R5's GDS: the README's picture is R1's 1.0 layout, and the ECO window's picture
+  is E1c's (record "ECO 1"), whose ECO lines R5 repeated.
+* DRC ran on the 56 windows that the tool drew of the die's 276, at each level.
