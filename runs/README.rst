@@ -5,6 +5,8 @@ Each run below took the full design (``LANES = 2``) as far as the stage named. T
 with ideal clocks until the clock tree exists, and hold is at FF. Area is the placed standard-cell area, with the
 core's size. The records beside this table give the tool's lines, the diagnosis and the fix.
 
+Run R5, the release run of release 1.1, is the table's last row (record "Release run of release 1.1 (run R5)").
+
 The trial scripts that the records name as ``flow/drt1231_*``, ``flow/repeat_trial_*`` and ``flow/odb_compare.py``
 were moved to ``trials/`` after commit ed855b4. No stage reads that folder (see its README).
 
@@ -576,6 +578,19 @@ were moved to ``trials/`` after commit ed855b4. No stage reads that folder (see 
      - 
      - 
      - "Power ratios on the synthesized netlist"
+   * - R5
+     - a clean clone of 563b3b3 with an empty build folder, 12 threads
+     - ``make signoff RECORD=1``, the release run of release 1.1, 05:41 to 11:48 UTC on 2026-12-28 (6 h 7 min, one
+       part): ``SIGNOFF PASS`` for ``twinspot_dof`` and ``twinspot_dof_eco1``, every project check passed on both
+       final layouts, ``make handoff`` read back; databases equal to R4's through the clock tree, routed DEF equal to
+       R4's
+     - +9.2 ps (sign-off, ECO level)
+     - 0
+     - +1.9 ps (sign-off, ECO level)
+     - 0
+     - 0 router violations, 0 DRC markers
+     - 7,175.0 um2
+     - "Release run of release 1.1 (run R5)"
 
 Empty cells are figures that the stage does not give. F2 is the first run that finished detailed routing. G4 and F1 are read from their stage reports, and G5's runs from the same report procedures in scratch
 sessions.

@@ -4,7 +4,8 @@ Release runs of release 1.1 (runs R2 to R4)
 Release 1.1 is declared only by one ``make signoff RECORD=1`` from a clean checkout with an empty build folder
 that gives ``SIGNOFF PASS`` for ``twinspot_dof`` and ``twinspot_dof_eco1`` with the project's checks passed on
 both final layouts. None of the runs below finished, so release 1.1 is not declared, and this record gives
-no sign-off figure of release 1.1.
+no sign-off figure of release 1.1. The release run that finished is R5 (record "Release run of release 1.1 (run
+R5)").
 
 Run R2
 ------

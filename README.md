@@ -14,46 +14,48 @@ middle, the row lanes' reversal SRAMs west of them and the column lanes' east.
 
 ## Targets
 
-Release 1.0's figures, from run R1 (`make signoff RECORD=1` in a clean clone of commit 0856b4a with an empty build
-folder; record "Release run"). Power ratios are standard-cell power at TT on the routed netlist with its SPEF.
+Release 1.1's figures, from the ECO level `twinspot_dof_eco1` of run R5 (`make signoff RECORD=1` in a clean clone of
+commit 563b3b3 with an empty build folder; record "Release run of release 1.1 (run R5)"). Release 1.0's figures, from
+R1 and again from R5's 1.0 level, are in record "Release run". Power ratios are standard-cell power at TT on the
+routed netlist with its SPEF.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| cells | about 50,000, at most 100,000 | 46,661 synthesized; 52,481 standard cells on the final layout | R1 |
-| sustained cycles per tile | at most 520 | 512 | bench `workload`, R1 |
-| setup at SS in `func` | met | +9.2 ps | R1 |
-| hold at SS, TT, FF | met | +21.8, +11.8 and +4.0 ps, in `func` and `shift` | R1 |
-| outline | rectangle 2:1; die at most 25,922 um2 | core 218.86 x 109.62 um, die 227.50 x 113.94 um (25,921.6 um2) | P4, R1 |
-| SLVT share | at most 32% | 7.26% | R1 |
-| flops behind clock gates | at least 90% | 99.45% | R1 |
-| west region density | at most 60% | 55.3% at the first placement, 57.46% on the final layout | R1 |
-| idle power, share of full load | at most 15% | 6.36% (0.747 of 11.74 mW) | R1 |
-| quarter load, share of full load | at most 40% | 39.61% (4.65 of 11.74 mW) | R1 |
-| slew | 320 ps at SS | 0 pins over; worst 278.5 ps | R1 |
-| clock-pin slew | 60 ps at TT | 44.0 ps | R1 |
-| port-register skew | sign-off's bar for ASAP7 | `core_clk` 35.9 ps (bar 62.5), `cfg_clk` 12.0 ps (bar 125) at SS | R1 |
-| static IR drop | 3% per rail | 1.30% on VDD, 1.22% on VSS | R1 |
-| routing and DRC | no violation | 0 router violations, 0 opens and shorts; 0 DRC markers in the 56 windows that sign-off checked | R1 |
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS twinspot_dof: 27 passed` | R1 |
+| cells | about 50,000, at most 100,000 | 46,619 synthesized; 52,487 standard cells on the final layout | R5 |
+| sustained cycles per tile | at most 520 | 512 | bench `workload`, R5 |
+| setup at SS in `func` | met | +9.2 ps | R5 |
+| hold at SS, TT, FF | met | +21.8, +11.8 and +1.9 ps, in `func` and `shift` | R5 |
+| outline | rectangle 2:1; die at most 25,922 um2 | core 218.86 x 109.62 um, die 227.50 x 113.94 um (25,921.6 um2) | P4, R5 |
+| SLVT share | at most 32% | 7.24% | R5 |
+| flops behind clock gates | at least 90% | 99.43% | R5 |
+| west region density | at most 60% | 55.3% at the first placement, 57.46% on the final layout | R5 |
+| idle power, share of full load | at most 15% | 6.36% (0.746 of 11.74 mW) | R5 |
+| quarter load, share of full load | at most 40% | 39.61% (4.65 of 11.74 mW) | R5 |
+| slew | 320 ps at SS | 0 pins over; worst 278.5 ps | R5 |
+| clock-pin slew | 60 ps at TT | 44.0 ps | R5 |
+| port-register skew | sign-off's bar for ASAP7 | `core_clk` 36.0 ps (bar 62.5), `cfg_clk` 12.4 ps (bar 125) at SS | R5 |
+| static IR drop | 3% per rail | 1.30% on VDD, 1.22% on VSS | R5 |
+| routing and DRC | no violation | 0 router violations, 0 opens and shorts; 0 DRC markers in the 56 windows that sign-off checked | R5 |
+| ECO 1 | cells added, removed, moved; nets rerouted within the level's goals | 131 (150), 125 (150), 0 (0); 437 (480) | R5 |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS twinspot_dof_eco1: 28 passed`; `SIGNOFF PASS twinspot_dof: 27 passed` | R5 |
 
 ## Releases
 
 | release | commit | release run | verdict |
 |---|---|---|---|
 | 1.0 | 0856b4a | R1, 22:20 UTC on 2026-12-26 to 04:59 on 2026-12-27 | `SIGNOFF PASS`; scan shift, four-state reset, final report and both power ratios passed; `make handoff` views read back. Signed off |
-| 1.1 | not declared | none finished (R2 lost with its machine, R3 and R4 stopped) | ECO 1 on R1's database (run E1c): `SIGNOFF OPEN twinspot_dof_eco1`, only `record` open, every project check passed |
+| 1.1 | 563b3b3 | R5, 05:41 to 11:48 UTC on 2026-12-28 (6 h 7 min, one part) | `SIGNOFF PASS` for `twinspot_dof` and `twinspot_dof_eco1`; scan shift, four-state reset, final report and both power ratios passed on both final layouts; `make handoff` views read back. Signed off |
 
 Release 1.1 registers the AXI write readies, which release 1.0 drives combinationally from the write valids. It is
 made as ECO 1 on the 1.0 database at the level `twinspot_dof_eco1`, with the 1.0 RTL, constraints and flow kept and
-the changes as patches in `eco/` (plan, "Release 1.1: registered write readies"; record "ECO 1"). Its release run,
-one `make signoff RECORD=1` of both levels from an empty build folder, takes 7 hours 10 to 20 minutes on this kind of
-machine (R3, R4), so it is started in a session's first minutes and the session lands after it (record "Release
-runs of release 1.1").
+the changes as patches in `eco/` (plan, "Release 1.1: registered write readies"; record "ECO 1"). Its release run R5,
+one `make signoff RECORD=1` of both levels from an empty build folder, was started in a session's first minutes and
+ended 6 hours 7 minutes later with both verdicts (record "Release run of release 1.1 (run R5)"). Earlier release
+runs R2 to R4 did not finish (record "Release runs of release 1.1 (runs R2 to R4)").
 
 ## Open
 
-* release 1.1's release run, above; until it records the ECO level's row in `runs/signoff.csv`, sign-off's `record`
-  check of that level fails on any other run
+* `make signoff` runs sign-off without `--release`; the release bars were not applied to either level
 * the four mutants that change no output port (bank 2 always enabled, the coefficient unit's gate with its reset
   inverted, two row lane gate enables) are caught only by the extra bench `tb/twinspot_dof_power_tb.sv`, which does not count at a
   release. The main bench may not reach inside the design: with the probes bound in it, sign-off's design check
@@ -62,7 +64,8 @@ runs of release 1.1").
 * release 1.0's closure stage routes the whole design again in each round (84 and 70 minutes in R1); an incremental
   stage would change the 1.0 flow, which release 1.1 keeps
 * runs do not repeat byte for byte at the pinned thread count (F6 to F8 from placement on, R3 and R4 from the clock
-  tree stage); `optimize_mirroring` follows the session's memory layout (trial M1), other causes were not traced
+  tree stage; R5 took R4's course, its routed DEF equal to R4's); `optimize_mirroring` follows the session's memory
+  layout (trial M1), other causes were not traced
 * the 0.2 ps shift of the mean `core_clk` arrival in the ECO layouts, which add no `core_clk` sink, is not traced
 * the ECO's nets-rerouted goal was raised from 400 to 480 after sign-off was seen to count removed nets (reason in
   `signoff/twinspot_dof_eco1.toml`)
