@@ -218,9 +218,10 @@ have no reset and are read only under a valid that has one.
 While the core domain is in reset, ``pix_in_ready``, ``pix_out_valid``, ``pix_out_first`` and ``pix_out_last`` are
 low, and tiles in flight are lost. After release the input drops beats until ``pix_in_first``, and the next output
 tile starts with ``pix_out_first``. The active copy holds the reset set until the next commit is loaded, because the
-programmed copy may hold a set that is only partly written. A commit that was pending when the reset came stays
-pending, with ``PENDING`` reading 1, and is loaded 4 ``core_clk`` cycles after release. The register file goes on
-accepting accesses during a core reset.
+programmed copy may hold a set that is only partly written. A commit that the core domain had not yet copied when
+the reset came stays pending and is loaded 4 ``core_clk`` cycles after release. A set copied just before the reset
+is lost with it, although ``PENDING`` can read 1 during the reset and 0 after it, so software commits again after
+every core reset. The register file goes on accepting accesses during a core reset.
 
 While the configuration domain is in reset, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
 ``axi_rvalid`` are low, so no access is accepted and an access in progress is lost. In release 1.1 no write is
@@ -274,9 +275,10 @@ them.
 When ``through_out_valid`` is low, ``through_out_data`` holds the last beat that left. ``through_in_valid`` enables
 the stage 1 gate directly, so its 550 ps input budget also covers that gate's enable.
 
-``fabric_rst_n`` passes its own synchronizer on ``core_clk``. While the bus is in reset, ``through_out_valid`` is
-low, beats offered with ``through_in_valid`` are dropped, and ``through_out_data`` holds the last beat that left
-before the reset. A beat that is in stage 1 when the reset takes effect is dropped as well. After release the first
+``fabric_rst_n`` passes its own synchronizer on ``core_clk``. The two valid flops take the reset one edge after the
+bus enters reset. The beat in the output stage therefore leaves in the first cycle of the reset, and the beat in
+stage 1 is dropped. From the second cycle ``through_out_valid`` is low and ``through_out_data`` holds the last beat
+that left. Every beat offered from the first cycle of the reset until release is dropped. After release the first
 beat offered leaves two cycles later as usual. The data registers have no reset, so ``through_out_data`` is undefined
 after power-up until the first beat has passed. The bus cannot refuse a transfer, so neither block reset touches it.
 

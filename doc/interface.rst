@@ -350,7 +350,8 @@ of the domain's clock and the second passes it on at the next, so the domain ent
 after the pin falls and leaves it at the second rising edge after the pin rises. A pin change less than 0.1 ns
 before or after an edge may be taken by that edge or by the next one, which moves the domain's change one edge
 earlier or later. While a domain is in reset its ready outputs and valid outputs are low, so no transfer is accepted
-or offered.
+or offered. The through-bus is the exception. Its valid flops take the reset one edge later, so the beat in its output
+stage when the bus enters reset still leaves in the first cycle of the reset.
 
 .. list-table::
    :header-rows: 1
@@ -361,17 +362,20 @@ or offered.
    * - ``core_rst_n``
      - Clears the input, coefficient unit, lanes, transpose control, output and the active parameters. Tiles in
        flight are lost and a tile cut at the output is not completed. After release, input beats are dropped until
-       ``pix_in_first``, and the next output tile starts with ``pix_out_first``. The active copy stays at the reset set
-       (unblurred) until software commits again. A load that was pending when the reset came happens 4 cycles after
-       release.
-       The register file and the through-bus are not affected.
+       ``pix_in_first``, and the next output tile starts with ``pix_out_first``. The active copy holds the reset set
+       (unblurred) until the next load. A request that the core domain had not yet copied when the reset came is
+       loaded 4 cycles after release. A set copied just before the reset is lost with it, although ``PENDING`` can
+       read 1 during the reset and 0 after it, so software commits again after every core reset. The register file
+       and the through-bus are not affected.
    * - ``cfg_rst_n``
      - Clears the AXI4-Lite slave, the programmed copy and ``PENDING``. An access in progress is lost. The active
        copy keeps the set that it holds, so tiles go on unchanged. A load that was pending is dropped, or had already
        taken place, and either way the active copy holds one complete set.
    * - ``fabric_rst_n``
-     - Clears the two through-bus valid flops, so ``through_out_valid`` is low and ``through_in_valid`` is ignored
-       during the reset. Pixel traffic and registers are not affected.
+     - Clears the two through-bus valid flops one edge after the bus enters reset. The beat in the output stage
+       leaves in the first cycle of the reset and the beat in stage 1 is dropped. From the second cycle
+       ``through_out_valid`` is low, and ``through_in_valid`` is ignored until release. Pixel traffic and registers
+       are not affected.
 
 When both block resets are asserted together, the block is as after power-up once both have been released. The
 through-bus cannot refuse a transfer, so neither block reset touches it.
