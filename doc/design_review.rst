@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed by reading, before the RTL was written, in three passes: ordinary operation, limits with
 errors and mode changes, and the budgets. A second reading of the plan against the requirements added DR-22 to
-DR-24, and a reading of the plan of release 1.1's ECO added DR-25 to DR-28. Each row gives the failing case as it was found, its
+DR-24, and a reading of the plan of release 1.1's ECO added DR-25 to DR-28. DR-29 came from the core domain's
+ports read against the specification's reset rule after release 1.1. Each row gives the failing case as it was found, its
 severity, the fix that the specification now carries, and the test or run that covers it. The covering runs are the
 testbench's ``+test=`` runs, the reference model's own tests, the flow's stages and the project's scripts.
 
@@ -203,6 +204,19 @@ testbench's ``+test=`` runs, the reference model's own tests, the flow's stages 
        ``PENDING`` term.
      - ECO level's bench runs ``commit`` (parameter writes while ``PENDING`` is 1) and ``core_reset`` (``COMMIT``
        and a refused write with the core held in reset). Both fail on a copy with the term.
+   * - DR-29
+     - Two tiles are sent with ``pix_out_ready`` low, so an output beat waits while the second tile goes in, and
+       ``core_rst_n`` falls 300 ps after the edge that starts cycle k. The core domain enters reset at edge k + 2,
+       but in cycle k + 2 ``pix_in_ready``, ``pix_out_valid`` and the waiting beat's ``pix_out_first`` or
+       ``pix_out_last`` are still 1, because their flops' synchronous reset acts one edge later. A beat offered in
+       that cycle is accepted and lost with the reset, and the waiting beat can be taken.
+     - serious
+     - The four ports are their flops gated by the synchronized reset, and ``dof_input`` accepts a beat only while
+       the gated ready is high (release 1.2, ECO 2). The through-bus keeps its one-cycle delay, which the
+       specification now states.
+     - ECO 2 level's bench: every run checks the four ports in every cycle that the core domain is surely in
+       reset, and run ``core_reset`` drops the pin while a first or last beat waits, at both phases of the input.
+       It fails on the release 1.1 RTL at both ``LANES`` values.
 
 Status after the second full pass
 ---------------------------------

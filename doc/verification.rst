@@ -52,8 +52,12 @@ reset can still be high over arbitrary state.
      - both block resets at their minimum length from a random start, with a load pending at four offsets and both
        phases of ``cfg_clk``, each followed by a read that fails unless ``PENDING`` is 0
 
-All 12 runs also pass with ``LANES = 1`` (a copy of the RTL with the parameter's default changed), where the
-sustained figure is 1,024 cycles per tile.
+With ``LANES = 1`` (a copy of the RTL with the parameter's default changed), where the sustained figure is 1,024
+cycles per tile, 10 of the 12 runs pass. Runs ``idle`` and ``commit`` fail there on checks that are written for two
+lanes: the latency of ``idle`` expects 103 cycles (``latency from the last input beat 127 and 614 cycles``), and
+``commit`` expects the beats of a tile sent back to back to take 512 cycles (``tile 65 took 1023 cycles``). All 71
+tiles' data still match the model. This was seen on the 1.0, 1.1 and 1.2 RTL alike, and these two checks are not
+yet made aware of ``LANES``.
 
 Release 1.1 testbench
 ~~~~~~~~~~~~~~~~~~~~~
@@ -74,6 +78,32 @@ of its 514 lines and 159 branches. The check of the AXI outputs alone, added to 
 on the 1.0 RTL with ``BENCH FAIL at 26250: AXI outputs changed 0.625 ns after a rising edge of cfg_clk``. Copies of
 the patched RTL with ungated readies, with a ``PENDING`` term in the rise condition and without the ``write_ready``
 term fail runs ``cfg_reset``, ``commit`` and ``core_reset``, and every run, in that order.
+
+Release 1.2 testbench
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO level ``twinspot_dof_eco2`` runs the 12 runs on copies of the RTL and the testbench with both rounds of
+patches applied (``make eco2-sources``). Its testbench follows ``core_rst_n`` through the synchronizer cycle by
+cycle, as it follows ``cfg_rst_n`` for the write readies. In every ``core_clk`` cycle in which the core domain is
+surely in reset, from the second rising edge after the pin falls to the second after it rises, ``pix_in_ready``,
+``pix_out_valid``, ``pix_out_first`` and ``pix_out_last`` must be low. The ports are sampled once in each cycle,
+just before the next rising edge. A cycle next to a pin change within 0.1 ns of an edge is left out, because the
+domain may change at either of two edges. A pin that falls less than 0.1 ns before an edge therefore leaves the
+first cycle of that reset unchecked, which is the cycle where release 1.1's fault shows. Run ``core_reset`` starts
+with five resets whose pin falls 0.3 ns after an edge while an output beat waits with ``pix_out_ready`` low: the
+first beat of a tile and its last beat, each with the next tile going in at both phases of ``pix_in_ready``, and
+the first beat with both tiles in.
+
+On the release 1.1 RTL the check fails runs ``core_reset`` and ``both_resets`` at ``LANES = 2`` and at
+``LANES = 1``. The first line of run ``core_reset`` is ``BENCH FAIL at 1013125: pix_in_ready, pix_out_valid,
+pix_out_first high in the core_clk cycle from edge 809, cycle 1 of the core reset, pin low after edge 807`` at
+``LANES = 2`` and ``BENCH FAIL at 1681875: pix_out_valid, pix_out_first high in the core_clk cycle from edge 1344,
+cycle 1 of the core reset, pin low after edge 1342`` at ``LANES = 1``. On the release 1.2 RTL all 12 runs pass at
+``LANES = 2`` in 7.7 s of simulation with ``FIGURE tile_cycles`` at 512, and sign-off's function checks of the
+level pass with 100% of lines and branches and 90% and 95% of the mutants caught by the main bench alone. At
+``LANES = 1``, run ``core_reset`` passes and runs ``idle`` and ``commit`` fail as above. Copies of the release 1.2
+RTL with only ``pix_in_ready`` ungated, and with only ``pix_out_first`` and ``pix_out_last`` ungated, fail the check
+on exactly those ports.
 
 Power testbench
 ~~~~~~~~~~~~~~~
