@@ -153,9 +153,9 @@ gds: $(BUILD)/6_final.gds
 
 # ECO: setup and hold repaired on the extracted wires, the changed cells legalized with the rest locked, and the
 # design routed again from the global route's guides
-ECO_INPUTS := $(BUILD)/5_route.odb flow/eco.tcl flow/incremental.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
-$(BUILD)/stamps/eco: $(ECO_INPUTS) FORCE
-	$(call stamp,$(ECO_INPUTS),'NUM_THREADS=$(NUM_THREADS)')
+CLOSURE_INPUTS := $(BUILD)/5_route.odb flow/eco.tcl flow/incremental.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
+$(BUILD)/stamps/eco: $(CLOSURE_INPUTS) FORCE
+	$(call stamp,$(CLOSURE_INPUTS),'NUM_THREADS=$(NUM_THREADS)')
 
 $(BUILD)/5_2_eco.odb: $(BUILD)/stamps/eco
 	$(call run,$(OPENROAD) -log $(BUILD)/logs/5_2_eco.log flow/eco.tcl,5_2_eco)
@@ -203,3 +203,4 @@ include flow/checks.mk
 include flow/handoff.mk
 include flow/eco_sources.mk
 include flow/eco1.mk
+include flow/eco2.mk

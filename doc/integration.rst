@@ -398,16 +398,18 @@ the order by clock gate, the scan shift simulation passed a pattern through each
 Hand-off views
 --------------
 
-``make handoff`` writes the views below from release 1.1's final database (the ECO level's) into
-``build/twinspot_dof_eco1/handoff`` and then reads each one back in a session of its own, and ``make handoff-1.0``
-does the same for release 1.0 into ``build/twinspot_dof/handoff``. Release 1.1's read-backs also check that the
-timing models give ``axi_awready`` and ``axi_wready`` clock-to-output arcs from the rising edge of ``cfg_clk`` alone.
-That check fails on release 1.0's models, where both ports have combinational arcs from ``axi_awvalid``. Release
-1.1's views so far come from run E1c's database, which passed every read-back (879 signal pins, 52,495 cells linked
-at SS, both ready ports timed from the rising edge of ``cfg_clk`` alone in the SS and FF models, both SDCs read
-with no message, every loaded net annotated in each SPEF). Its sign-off read every check passed but ``record``,
-which only the release run of release 1.1 writes, so these are views of a layout that no release run has made yet
-(record "ECO 1"). The figures below are release 1.0's. On run R1's final database, by that run's own ``make handoff``, every read-back
+``make handoff`` writes the views below from release 1.2's final database (the level ``twinspot_dof_eco2``) into
+``build/twinspot_dof_eco2/handoff`` and then reads each one back in a session of its own. ``make handoff-1.1`` and
+``make handoff-1.0`` do the same for release 1.1 into ``build/twinspot_dof_eco1/handoff`` and for release 1.0 into
+``build/twinspot_dof/handoff``. The read-backs of releases 1.1 and 1.2 also check that the timing models give
+``axi_awready`` and ``axi_wready`` clock-to-output arcs from the rising edge of ``cfg_clk`` alone. That check fails
+on release 1.0's models, where both ports have combinational arcs from ``axi_awvalid``. Release 1.2's read-backs
+check in the same way that ``pix_in_ready``, ``pix_out_valid``, ``pix_out_first`` and ``pix_out_last`` are timed
+from the rising edge of ``core_clk`` alone. No release 1.2 layout has been made yet, so it has no views. Release
+1.1's views from run R5's ECO level passed every read-back (879 signal pins, 52,495 cells linked at SS, both ready
+ports timed from the rising edge of ``cfg_clk`` alone in the SS and FF models, both SDCs read with no message,
+every loaded net annotated in each SPEF), and their GDS equals the level's (record "Release run of release 1.1 (run
+R5)"). The figures below are release 1.0's. On run R1's final database, by that run's own ``make handoff``, every read-back
 passed: the abstract with 879 signal pins on their edges and layers, the netlist with 52,489 cells linked at SS,
 both timing models with the 879 ports, both SDCs read with no message, and each SPEF with every loaded net
 annotated. ``make handoff-check`` runs the read-backs, after writing any view that is out

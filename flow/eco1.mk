@@ -33,16 +33,16 @@ $(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/stamps/patch
 # nets' wiring spliced in. Where the routing leaves violations, a repair pass routes again the signal nets that
 # the router's report names, with every other net held the same way, and its routing is kept only if it leaves
 # fewer.
-ECO_INPUTS := $(BUILD)/6_final.odb $(BUILD)/regions.tcl $(ECO_BUILD)/patch.tcl flow/eco1.tcl flow/eco1_route.py \
+ECO1_INPUTS := $(BUILD)/6_final.odb $(BUILD)/regions.tcl $(ECO_BUILD)/patch.tcl flow/eco1.tcl flow/eco1_route.py \
   scripts/def_splice.py flow/eco1_finish.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
-$(ECO_BUILD)/stamps/eco: $(ECO_INPUTS) FORCE
-	$(call stamp,$(ECO_INPUTS),'NUM_THREADS=$(NUM_THREADS)')
+$(ECO_BUILD)/stamps/eco: $(ECO1_INPUTS) FORCE
+	$(call stamp,$(ECO1_INPUTS),'NUM_THREADS=$(NUM_THREADS)')
 
 eco_violations = sed -n 's/^eco route: \([0-9]*\) router violations.*/\1/p' $(ECO_BUILD)/logs/$(1).out
 
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/stamps/eco
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	$(call eco_run,ECO_BUILD=$(ECO_BUILD) PATCH=$(ECO_BUILD)/patch.tcl \
+	$(call eco_run,ECO_BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD)/6_final.odb ECO_TAG=eco1 PATCH=$(ECO_BUILD)/patch.tcl \
 	  $(OPENROAD) -log $(ECO_BUILD)/logs/6_1_patched.log flow/eco1.tcl,6_1_patched)
 	@grep "^eco:" $(ECO_BUILD)/logs/6_1_patched.out
 	$(call eco_run,ECO_IN=$(ECO_BUILD)/6_1_patched.def ECO_ROUTE=$(ECO_BUILD)/touched_nets.txt ECO_RELEASE=1 \
@@ -69,12 +69,13 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/stamps/eco
 	  fi; \
 	fi
 	cp $(BUILD)/regions.tcl $(ECO_BUILD)/regions.tcl
-	$(call eco_run,ECO_BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/logs/6_final.log flow/eco1_finish.tcl,6_final)
+	$(call eco_run,ECO_BUILD=$(ECO_BUILD) ECO_PORTS="axi_awready axi_wready" \
+	  $(OPENROAD) -log $(ECO_BUILD)/logs/6_final.log flow/eco1_finish.tcl,6_final)
 	@cat $(ECO_BUILD)/reports/6_final.txt
 
-ECO_GDS_INPUTS := $(ECO_BUILD)/6_final.odb $(GDS_CELLS) $(GDS_LEFS) $(PLATFORM)/KLayout/asap7.lyt
-$(ECO_BUILD)/stamps/gds: $(ECO_GDS_INPUTS) FORCE
-	$(call stamp,$(ECO_GDS_INPUTS),'GDS_ALLOW_EMPTY=fake.*')
+ECO1_GDS_INPUTS := $(ECO_BUILD)/6_final.odb $(GDS_CELLS) $(GDS_LEFS) $(PLATFORM)/KLayout/asap7.lyt
+$(ECO_BUILD)/stamps/gds: $(ECO1_GDS_INPUTS) FORCE
+	$(call stamp,$(ECO1_GDS_INPUTS),'GDS_ALLOW_EMPTY=fake.*')
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/stamps/gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \

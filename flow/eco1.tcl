@@ -1,10 +1,11 @@
-# ECO 1 on the release 1.0 database: the patch that scripts/eco_patch.py wrote is applied, the dead 1.0 gates are
-# swept, and the new cells are legalized next to their pins with every other cell locked. The touched nets lose
-# their wires and are routed later with every other net held (flow/eco1_route.py).
+# An ECO on a released database (ECO 1 on release 1.0, ECO 2 on ECO 1): the patch that scripts/eco_patch.py wrote
+# is applied, the dead gates are swept, and the new cells are legalized next to their pins with every other cell
+# locked. The touched nets lose their wires and are routed later with every other net held (flow/eco1_route.py).
 source flow/lib.tcl
 source flow/twinspot_dof/setup.tcl
 source flow/twinspot_dof/clock.tcl
 set eco $::env(ECO_BUILD)
+set tag $::env(ECO_TAG)
 
 # hold repair of the patch's flop inputs
 set eco_hold_cell HB4xp67_ASAP7_75t_R
@@ -12,7 +13,7 @@ set eco_hold_margin_ps 15.0
 
 # port delays follow the tree
 set ::clock_tree_built 1
-load_stage $build/6_final.odb
+load_stage $::env(ECO_BASE)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -368,8 +369,9 @@ foreach iterm $endpoint_pins {
     set net [$iterm getNet]
     lassign [$iterm getAvgXY] found x y
     unset_dont_use [get_lib_cells $eco_hold_cell]
-    insert_buffer -load_pins [list $pin] -buffer_cell $eco_hold_cell -buffer_name u_regs.eco1_hold_$index \
-      -net_name eco1_hold_net_$index -location [list [microns $x] [microns $y]]
+    set unit [regsub {[^.]*$} [$inst getName] {}]
+    insert_buffer -load_pins [list $pin] -buffer_cell $eco_hold_cell -buffer_name ${unit}${tag}_hold_$index \
+      -net_name ${tag}_hold_net_$index -location [list [microns $x] [microns $y]]
     set_dont_use [get_lib_cells $eco_hold_cell]
     set driver [net_driver_iterm [$iterm getNet]]
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $eco_hold_cell} {
@@ -398,7 +400,7 @@ if {[llength $hold_cells]} {
   }
   check_placement -verbose
 }
-filler_placement -prefix ECO1_FILL_ $fill_cells
+filler_placement -prefix [string toupper $tag]_FILL_ $fill_cells
 global_connect
 
 # figures of the change
@@ -413,7 +415,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "eco: $moved cells of the 1.0 database moved"
+puts "eco: $moved cells of the released database moved"
 
 # wires of the touched nets
 set channel [open $eco/touched_nets.txt w]

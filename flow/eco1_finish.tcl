@@ -1,4 +1,4 @@
-# ECO 1 final database: the patched layout with the routing of the touched and repaired nets spliced in, its
+# final database of an ECO level: the patched layout with the routing of the touched and repaired nets spliced in, its
 # netlist, extracted parasitics, and the timing at each corner on them.
 source flow/lib.tcl
 source flow/twinspot_dof/setup.tcl
@@ -39,7 +39,7 @@ report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock
 foreach corner $corners {
   report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 1 >> $eco/reports/6_final_paths.txt
 }
-foreach port {axi_awready axi_wready} {
+foreach port $::env(ECO_PORTS) {
   report_checks -path_delay max -scenes ss -to [get_ports $port] -format full_clock_expanded -digits 1 \
     >> $eco/reports/6_final_paths.txt
 }

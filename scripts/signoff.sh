@@ -1,6 +1,6 @@
 #!/bin/bash
-# make signoff: release 1.0 rebuilt to GDS and ECO 1 made on its final database, the sign-off tool's whole run at
-# each level, then the project's own checks on both final layouts. Each step gets a verdict: passed, open (it
+# make signoff: release 1.0 rebuilt to GDS, ECO 1 made on its final database and ECO 2 on ECO 1's, the sign-off
+# tool's whole run at each level, then the project's own checks on every final layout. Each step gets a verdict: passed, open (it
 # failed, and signoff/pending lists it under its key) or FAILED. The last line counts them; the exit status is 0
 # only with no FAILED step.
 set -u
@@ -11,6 +11,7 @@ failed=0
 
 base=build/twinspot_dof
 eco=build/twinspot_dof_eco1
+eco2=build/twinspot_dof_eco2
 
 listed() {
     grep -q -E "^$1[[:space:]]" signoff/pending
@@ -89,8 +90,11 @@ base_checks=(scan-shift-final:scan_shift_final reset-xcheck-final:reset_xcheck_f
     report-final:layout_figures_final power-ratios-final:power_ratios_routed)
 eco_checks=(scan-shift-eco1:scan_shift_eco1 reset-xcheck-eco1:reset_xcheck_eco1
     report-eco1:layout_figures_eco1 power-ratios-eco1:power_ratios_eco1)
+eco2_checks=(scan-shift-eco2:scan_shift_eco2 reset-xcheck-eco2:reset_xcheck_eco2
+    report-eco2:layout_figures_eco2 power-ratios-eco2:power_ratios_eco2)
 base_made="-o $base/6_final.odb -o $base/6_final.gds -o $base/1_synth.v"
-eco_made="$base_made -o $eco/6_final.odb -o $eco/6_final.gds"
+eco_made="$base_made -o $eco/6_final.odb -o $eco/6_final.gds -o $eco/1_synth.v"
+eco2_made="$eco_made -o $eco2/6_final.odb -o $eco2/6_final.gds -o $eco2/1_synth.v"
 
 # The 1.0 layout: without it nothing below can be built, and each step fails.
 make gds > build/signoff_steps/gds.log 2>&1
@@ -99,8 +103,8 @@ record gds "" $gds_status
 
 # Without their layout, the project's checks and the ECO are not started: their make targets would build the
 # failed stages again.
-rm -f build/signoff_steps/own_checks.txt build/signoff_steps/own_checks_eco1.txt build/signoff_steps/eco1-gds.status
-touch build/signoff_steps/own_checks.txt build/signoff_steps/own_checks_eco1.txt
+rm -f build/signoff_steps/own_checks*.txt build/signoff_steps/eco1-gds.status build/signoff_steps/eco2-gds.status
+touch build/signoff_steps/own_checks.txt build/signoff_steps/own_checks_eco1.txt build/signoff_steps/own_checks_eco2.txt
 base_background=""
 eco_background=""
 if [ "$gds_status" -eq 0 ]; then
@@ -123,19 +127,41 @@ eco_status=$(cat build/signoff_steps/eco1-gds.status 2> /dev/null || echo 1)
 record eco1-gds "" "$eco_status"
 
 eco_checks_background=""
+eco2_background=""
 if [ "$eco_status" -eq 0 ]; then
     own_checks build/signoff_steps/own_checks_eco1.txt "$eco_made" "${eco_checks[@]}" &
     eco_checks_background=$!
+    { make $eco_made eco2-gds > build/signoff_steps/eco2-gds.log 2>&1
+      echo $? > build/signoff_steps/eco2-gds.status; } &
+    eco2_background=$!
+else
+    echo "eco2-gds was not started: the ECO 1 layout failed" > build/signoff_steps/eco2-gds.log
 fi
 
-# ECO 1 sign-off, beside the checks of both layouts
+# ECO 1 sign-off, beside ECO 2 and the checks of the first two layouts
 signoff_run signoff-run-eco1 signoff/twinspot_dof_eco1.toml "$eco_status"
 
-for background in $base_background $eco_checks_background; do
+if [ -n "$eco2_background" ]; then
+    wait "$eco2_background"
+fi
+eco2_status=$(cat build/signoff_steps/eco2-gds.status 2> /dev/null || echo 1)
+record eco2-gds "" "$eco2_status"
+
+eco2_checks_background=""
+if [ "$eco2_status" -eq 0 ]; then
+    own_checks build/signoff_steps/own_checks_eco2.txt "$eco2_made" "${eco2_checks[@]}" &
+    eco2_checks_background=$!
+fi
+
+# ECO 2 sign-off, beside the checks of every layout
+signoff_run signoff-run-eco2 signoff/twinspot_dof_eco2.toml "$eco2_status"
+
+for background in $base_background $eco_checks_background $eco2_checks_background; do
     wait "$background"
 done
 record_own_checks build/signoff_steps/own_checks.txt "${base_checks[@]%%:*}"
 record_own_checks build/signoff_steps/own_checks_eco1.txt "${eco_checks[@]%%:*}"
+record_own_checks build/signoff_steps/own_checks_eco2.txt "${eco2_checks[@]%%:*}"
 
 echo "$passed passed, $open open, $failed failed"
 [ "$failed" -eq 0 ]
