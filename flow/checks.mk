@@ -67,11 +67,30 @@ ECO_SIGNOFF := signoff run signoff/$(DESIGN)_eco1.toml
 function-eco1: eco-sources
 	$(ECO_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function_eco1 -j 4
 
+# ECO 2: function checks
+ECO2_BUILD ?= build/twinspot_dof_eco2
+ECO2_SIGNOFF := signoff run signoff/$(DESIGN)_eco2.toml
+
+.PHONY: function-eco2 early-eco1 early-eco2
+
+function-eco2: eco2-sources
+	$(ECO2_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function_eco2 -j 4
+
+# The ECO levels are not placed in CI, so their constraints are checked early on their synthesized netlists.
+early-eco1: $(ECO_BUILD)/1_synth.v
+	$(ECO_SIGNOFF) --early $< --out build/signoff/early_eco1
+
+early-eco2: $(ECO2_BUILD)/1_synth.v
+	$(ECO2_SIGNOFF) --early $< --out build/signoff/early_eco2
+
 # continuous integration, each step's verdict counted on the last line
-CI_STEPS := model-test cases-check function eco-sources function-eco1:eco-sources synth \
-  reset-xcheck:synth reset-xcheck-faults:synth ci-place:synth scan-shift-faults:ci-place place:ci-place early:place \
-  check-floorplan:place report-placement:place scan-shift:place placement-faults:place
-CI_MADE := synth=$(BUILD)/1_synth.v ci-place=$(BUILD)/3_1_global.odb place=$(BUILD)/3_place.odb
+CI_STEPS := model-test cases-check function eco-sources function-eco1:eco-sources eco2-sources:eco-sources \
+  function-eco2:eco2-sources synth eco1-synth:eco-sources early-eco1:eco1-synth eco2-synth:eco2-sources \
+  early-eco2:eco2-synth reset-xcheck:synth reset-xcheck-faults:synth ci-place:synth scan-shift-faults:ci-place \
+  place:ci-place early:place check-floorplan:place report-placement:place scan-shift:place placement-faults:place
+CI_MADE = synth=$(BUILD)/1_synth.v ci-place=$(BUILD)/3_1_global.odb place=$(BUILD)/3_place.odb \
+  $(foreach file,$(ECO_RTL) $(ECO_TB),eco-sources=$(file)) $(foreach file,$(ECO2_RTL) $(ECO2_TB),eco2-sources=$(file)) \
+  eco1-synth=$(ECO_BUILD)/1_synth.v eco2-synth=$(ECO2_BUILD)/1_synth.v
 
 ci:
 	CI_MADE="$(CI_MADE)" scripts/ci.sh $(CI_STEPS)
@@ -115,6 +134,23 @@ power-ratios-eco1: $(ECO_BUILD)/6_final.odb $(VIEW_FILES)
 	$(PYTHON) scripts/power_ratios.py --design eco/design.json --netlist $(ECO_BUILD)/6_final.v \
 	  --spef $(ECO_BUILD)/6_final.spef --work $(ECO_BUILD)/power_final
 
-# both levels: 1.0 to GDS, ECO 1 on its database, each level's sign-off run and the checks above
+# the same checks on ECO 2's final layout
+.PHONY: scan-shift-eco2 reset-xcheck-eco2 report-eco2 power-ratios-eco2
+
+scan-shift-eco2: $(ECO2_BUILD)/6_final.odb
+	$(PYTHON) scripts/scan_shift/run.py --netlist $(ECO2_BUILD)/6_final.v --work $(ECO2_BUILD)/scan_shift_final
+
+reset-xcheck-eco2: $(ECO2_BUILD)/6_final.odb
+	$(PYTHON) scripts/reset_xcheck/run.py --netlist $(ECO2_BUILD)/6_final.v --work $(ECO2_BUILD)/reset_xcheck_final
+
+report-eco2: $(ECO2_BUILD)/6_final.odb
+	ODB=$< REGIONS=$(ECO2_BUILD)/regions.tcl $(OPENROAD) scripts/report_placement.tcl
+
+power-ratios-eco2: $(ECO2_BUILD)/6_final.odb $(VIEW_FILES)
+	$(PYTHON) scripts/power_ratios.py --design eco/eco2/design.json --netlist $(ECO2_BUILD)/6_final.v \
+	  --spef $(ECO2_BUILD)/6_final.spef --work $(ECO2_BUILD)/power_final
+
+# every level: 1.0 to GDS, ECO 1 on its database and ECO 2 on ECO 1's, each level's sign-off run and the checks
+# above
 signoff:
 	scripts/signoff.sh

@@ -822,6 +822,17 @@ minutes (16 passed, 0 failed). On the machine of 2026-12-28, on commit b8a7d5f a
 detailed routing at 12 threads, it took 27.0 minutes (16 passed, 0 failed; global placement 16.3 minutes). Commits
 after b8a7d5f change only records and the README.
 
+The ECO levels are not placed in CI, so CI synthesizes each one (``eco1-synth``, ``eco2-synth``) and runs
+``signoff run --early`` on its configuration and netlist (``early-eco1``, ``early-eco2``), beside the 1.0 level's
+synthesis. On the machine of the evening of 2026-12-28, ``eco1-synth`` took 1:37 and an early run 1:10, both passing.
+In a scratch copy whose ``constraints/func.sdc`` lacked the ``-max`` output delay of ``pix_in_ready``, the steps
+``eco-sources``, ``eco2-sources``, ``eco2-synth`` and ``early-eco2`` of ``scripts/ci.sh`` gave::
+
+    FAIL  sdc          20 of 21 items passed, 72 s
+            fail output_delay/func: pix_in_ready: set_output_delay lacks -max -fall and -max -rise
+    ci: early-eco2 FAILED (exit 2) in 1:13, log build/ci/early-eco2.log
+    3 passed, 1 failed
+
 Build folder and repeatability
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -45,6 +45,7 @@ routed netlist with its SPEF.
 |---|---|---|---|
 | 1.0 | 0856b4a | R1, 22:20 UTC on 2026-12-26 to 04:59 on 2026-12-27 | `SIGNOFF PASS`; scan shift, four-state reset, final report and both power ratios passed; `make handoff` views read back. Signed off |
 | 1.1 | 563b3b3 | R5, 05:41 to 11:48 UTC on 2026-12-28 (6 h 7 min, one part) | `SIGNOFF PASS` for `twinspot_dof` and `twinspot_dof_eco1`; scan shift, four-state reset, final report and both power ratios passed on both final layouts; `make handoff` views read back. Signed off |
+| 1.2 | not yet | none | RTL, testbench and ECO 2 flow in place; no ECO 2 layout made yet. Not signed off |
 
 Release 1.1 registers the AXI write readies, which release 1.0 drives combinationally from the write valids. It is
 made as ECO 1 on the 1.0 database at the level `twinspot_dof_eco1`, with the 1.0 RTL, constraints and flow kept and
@@ -53,8 +54,20 @@ one `make signoff RECORD=1` of both levels from an empty build folder, was start
 ended 6 hours 7 minutes later with both verdicts (record "Release run of release 1.1 (run R5)"). Earlier release
 runs R2 to R4 did not finish (record "Release runs of release 1.1 (runs R2 to R4)").
 
+Release 1.2 gates `pix_in_ready`, `pix_out_valid`, `pix_out_first` and `pix_out_last` with the synchronized core
+reset, which releases 1.0 and 1.1 leave high in the first cycle of a core reset. It is made as ECO 2 on the ECO 1
+database at the level `twinspot_dof_eco2`, with the patches in `eco/eco2/` (plan, "Release 1.2: pixel ports held
+low in a core reset"). Its RTL passes the level's function checks and its early sign-off run. Its layout stage has
+not run yet, so its `[frozen]` exceptions and goals in `signoff/twinspot_dof_eco2.toml` are estimated from the
+patch, and `make signoff` has not been run with the three levels.
+
 ## Open
 
+* release 1.2: no ECO 2 layout and no release run yet; the figures above are release 1.1's
+* with `LANES = 1`, bench runs `idle` and `commit` fail on a latency and a back-to-back count written for two lanes
+  (verification notes, "Testbench runs"); the other 10 runs pass there
+* the release 1.2 bench leaves out a cycle next to a `core_rst_n` change within 0.1 ns of a `core_clk` edge, so a
+  pin that falls just before an edge leaves the first reset cycle unchecked
 * `make signoff` runs sign-off without `--release`; the release bars were not applied to either level
 * the four mutants that change no output port (bank 2 always enabled, the coefficient unit's gate with its reset
   inverted, two row lane gate enables) are caught only by the extra bench `tb/twinspot_dof_power_tb.sv`, which does not count at a
@@ -77,16 +90,17 @@ runs R2 to R4 did not finish (record "Release runs of release 1.1 (runs R2 to R4
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` from
-`signoff run signoff/twinspot_dof.toml` signs release 1.0 off, and from `signoff/twinspot_dof_eco1.toml` as well
-release 1.1. It also needs Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout's
+`signoff run signoff/twinspot_dof.toml` signs release 1.0 off, from `signoff/twinspot_dof_eco1.toml` as well release
+1.1, and from `signoff/twinspot_dof_eco2.toml` as well release 1.2. It also needs Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout's
 Python module, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. No kit file is
 copied into the repository: the SRAM views are written into `build/views` at run time.
 
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls: the model's tests, the committed cases against their
-generator, sign-off's function checks of both levels, synthesis and placement, `signoff run --early` on the placed
-database, and the project's floorplan check, placement report, four-state reset check and scan shift simulation,
+generator, sign-off's function checks of every level, synthesis and placement, `signoff run --early` on the 1.0
+level's placed database and on each ECO level's synthesized netlist (the ECO levels are not placed in CI), each
+failing CI when it fails, and the project's floorplan check, placement report, four-state reset check and scan shift simulation,
 each with its bad inputs. With `CI=true` (CI on a machine of its own) the layout stages take 12 threads and the
 placement checks' bad inputs run four at a time; otherwise (beside a session's layout runs) 3 threads and one at a
 time. CI's times are in `runs/README.rst`, sections "CI on a machine of its own" and "CI".
@@ -102,12 +116,15 @@ time. CI's times are in `runs/README.rst`, sections "CI on a machine of its own"
 | `make eco-sources` | release 1.1's RTL and testbench: copies with the patches of `eco/` applied |
 | `make eco1-synth`, `make eco1-patch` | the patched copy synthesized, and the patch points and script |
 | `make eco1`, `make eco1-gds`, `make eco1-picture` | ECO 1 on the 1.0 final database, its GDS, and the picture of its window |
-| `make handoff`, `make handoff-check`, `make handoff-1.0` | hand-off views of release 1.1 (and of 1.0), each read back in a session of its own |
-| `make signoff` | both levels to GDS, `signoff run` on each level and the project's checks on both final layouts |
-| `make function-eco1`, `make power-ratios` | the ECO level's function checks; power ratios on the synthesized netlist |
+| `make eco2-sources`, `make eco2-synth`, `make eco2-patch` | release 1.2's RTL and testbench (ECO 1's copies with the patches of `eco/eco2/`), synthesized, and its patch script |
+| `make eco2`, `make eco2-gds` | ECO 2 on the ECO 1 final database, and its GDS |
+| `make handoff`, `make handoff-1.1`, `make handoff-1.0` | hand-off views of release 1.2 (and of 1.1 and 1.0), each read back in a session of its own |
+| `make signoff` | every level to GDS, `signoff run` on each level and the project's checks on every final layout |
+| `make function-eco1`, `make function-eco2`, `make early-eco1`, `make early-eco2` | an ECO level's function checks, and its early sign-off run on its synthesized netlist |
+| `make power-ratios` | power ratios on the synthesized netlist |
 | `make ci` | the CI checks, ending in a line of passed and failed steps |
 
-Files land in `build/twinspot_dof` and `build/twinspot_dof_eco1`. Each stage saves its database and reruns only when
+Files land in `build/twinspot_dof`, `build/twinspot_dof_eco1` and `build/twinspot_dof_eco2`. Each stage saves its database and reruns only when
 the content of its inputs changes; the thread count is pinned (`NUM_THREADS = 12`). `build/` is a link to a cache
 folder in the working checkout and a plain folder elsewhere.
 
@@ -118,7 +135,7 @@ folder in the working checkout and a plain folder elsewhere.
 | `rtl/`, `macros/` | SystemVerilog, one module per file; behavioural SRAM models |
 | `model/`, `tb/`, `tests/cases/` | the reference model and case generator; the testbenches and their generated data |
 | `constraints/`, `flow/` | `func.sdc` and `shift.sdc`; the flow that make runs, its block settings and the SRAM view script |
-| `eco/` | release 1.1's RTL and testbench patches and its design file |
+| `eco/`, `eco/eco2/` | the RTL and testbench patches and the design file of release 1.1, and of release 1.2 |
 | `scripts/`, `tests/checks/` | the project's own checks and the bad inputs that show them failing |
 | `signoff/` | the sign-off configurations, the locked limits and the pending list |
 | `doc/` | plan, interface, verification notes, integration notes and design review |
