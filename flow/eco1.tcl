@@ -21,6 +21,7 @@ set_propagated_clock [all_clocks]
 # patch procedures
 set touched [dict create]
 set lost_loads {}
+set lost_nets [dict create]
 set added_cells {}
 set flop_neighbours {}
 set endpoint_pins {}
@@ -131,6 +132,7 @@ proc connect {inst pin net} {
   if {$old ne "NULL"} {
     $iterm disconnect
     lappend ::lost_loads [$old getName]
+    dict set ::lost_nets [$old getName] 1
     touch $old
   }
   $iterm connect $net
@@ -252,7 +254,9 @@ while {[llength $lost_loads]} {
 puts "eco: [llength $removed] cells swept"
 
 # The new cells start at the mean place of the pins that they connect to, found over a few passes because some of
-# them connect only to each other.
+# them connect only to each other. ECO 2 leaves out nets of more than ECO_MEAN_PINS pins, because the reset net that
+# its port gates read would pull them from the ports into the middle of the die.
+set mean_pins [expr {[info exists ::env(ECO_MEAN_PINS)] ? $::env(ECO_MEAN_PINS) : 0}]
 set core [$block getCoreArea]
 for {set pass 0} {$pass < 4} {incr pass} {
   foreach inst $added_cells {
@@ -261,6 +265,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {$mean_pins > 0 && [llength [$net getITerms]] > $mean_pins} {
         continue
       }
       foreach other [$net getITerms] {
@@ -284,6 +291,63 @@ for {set pass 0} {$pass < 4} {incr pass} {
       $inst setLocation [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}] \
         [expr {max([$core yMin], min($y, [$core yMax] - [[$inst getMaster] getHeight]))}]
       $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# With ECO_MEAN_PINS set, a new gate input on a larger net moves to the net of that net's buffer tree whose driver is
+# nearest to the gate, so that the gate adds no long branch to the tree's root. The buffers pass the same signal.
+proc tree_nets {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [net_loads [lindex $nets $index]] {
+      set inst [$iterm getInst]
+      if {[is_buffer $inst] && [lsearch -exact $::added_cells $inst] < 0} {
+        lappend nets [[output_iterm $inst] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+if {$mean_pins > 0} {
+  foreach inst $added_cells {
+    lassign [$inst getLocation] x y
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getITerms]] <= $mean_pins} {
+        continue
+      }
+      set best $net
+      set best_distance 1e18
+      foreach candidate [tree_nets $net] {
+        set driver [net_driver_iterm $candidate]
+        if {$driver eq "NULL"} {
+          continue
+        }
+        lassign [[$driver getInst] getLocation] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance < $best_distance} {
+          set best $candidate
+          set best_distance $distance
+        }
+      }
+      if {$best ne $net} {
+        $iterm disconnect
+        $iterm connect $best
+        touch $best
+        set patched [dict exists $lost_nets [$net getName]]
+        foreach other [$net getITerms] {
+          if {[lsearch -exact $added_cells [$other getInst]] >= 0} {
+            set patched 1
+          }
+        }
+        if {!$patched} {
+          dict unset touched [$net getName]
+        }
+        puts [format "eco: %s/%s reads %s, %.1f um away, in place of %s" [$inst getName] [[$iterm getMTerm] getName] \
+          [$best getName] [microns $best_distance] [$net getName]]
+      }
     }
   }
 }
@@ -316,18 +380,37 @@ set x0 [expr {$x0 - $margin}]
 set y0 [expr {$y0 - $margin}]
 set x1 [expr {$x1 + $margin}]
 set y1 [expr {$y1 + $margin}]
+# ECO 2's cells lie far apart, between u_input and the south ports, so with ECO_CELL_WINDOWS set each cell clears
+# only the fill within the margin of its own place.
+set cell_windows {}
+if {[info exists ::env(ECO_CELL_WINDOWS)] && $::env(ECO_CELL_WINDOWS)} {
+  foreach inst $added_cells {
+    lassign [$inst getLocation] x y
+    lappend cell_windows [list [expr {$x - $margin}] [expr {$y - $margin}] [expr {$x + $margin}] [expr {$y + $margin}]]
+  }
+} else {
+  set cell_windows [list [list $x0 $y0 $x1 $y1]]
+}
 set cleared_fill 0
 foreach inst [$block getInsts] {
   if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] < 0} {
     continue
   }
   lassign [$inst getLocation] x y
-  if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-    odb::dbInst_destroy $inst
-    incr cleared_fill
+  foreach cell_window $cell_windows {
+    lassign $cell_window wx0 wy0 wx1 wy1
+    if {$x >= $wx0 && $x <= $wx1 && $y >= $wy0 && $y <= $wy1} {
+      odb::dbInst_destroy $inst
+      incr cleared_fill
+      break
+    }
   }
 }
-puts "eco: window [microns $x0] [microns $y0] [microns $x1] [microns $y1] um, $cleared_fill fill cells cleared"
+if {[llength $cell_windows] > 1} {
+  puts "eco: [llength $cell_windows] windows of [microns [expr {2 * $margin}]] um, $cleared_fill fill cells cleared"
+} else {
+  puts "eco: window [microns $x0] [microns $y0] [microns $x1] [microns $y1] um, $cleared_fill fill cells cleared"
+}
 
 set locked {}
 foreach inst [$block getInsts] {

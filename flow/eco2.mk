@@ -21,26 +21,63 @@ $(ECO2_BUILD)/1_synth.v: $(ECO2_BUILD)/stamps/synth
 	$(call eco2_run,BUILD=$(ECO2_BUILD) RTL="$(ECO2_RTL)" $(YOSYS) -q -l $(ECO2_BUILD)/logs/1_synth.log -c flow/synth.tcl,1_synth)
 	@grep -A12 "^synthesized" $(ECO2_BUILD)/reports/1_synth_area.txt
 
-ECO2_PATCH_INPUTS := $(ECO_BUILD)/1_synth.v $(ECO2_BUILD)/1_synth.v scripts/eco_patch.py $(STD_LIBS_SS) $(SRAM_LIBS_SS)
+# The ECO 1 database keeps release 1.0's cell names outside u_regs, but a synthesis of ECO 1's RTL numbers the gates
+# of every unit anew. The patch points are therefore taken between release 1.0's netlist and a synthesis of the 1.0
+# RTL with this round's patch alone, and the step fails if one of them is also a patch point of ECO 1.
+ECO2_DELTA     := $(ECO2_BUILD)/delta
+ECO2_DELTA_RTL := $(patsubst %,$(ECO2_DELTA)/%,$(RTL))
+
+ECO2_DELTA_SOURCES := $(RTL) eco/eco2/rtl.patch flow/eco2.mk
+$(ECO2_DELTA)/stamps/sources: $(ECO2_DELTA_SOURCES) FORCE
+	$(call stamp,$(ECO2_DELTA_SOURCES),'$(RTL)')
+
+$(ECO2_DELTA_RTL) &: $(ECO2_DELTA)/stamps/sources
+	rm -rf $(ECO2_DELTA)/rtl $(ECO2_DELTA)/new
+	mkdir -p $(ECO2_DELTA)/new/rtl
+	cp $(RTL) $(ECO2_DELTA)/new/rtl
+	patch --no-backup-if-mismatch --fuzz=0 -p1 -d $(ECO2_DELTA)/new -i $(CURDIR)/eco/eco2/rtl.patch
+	mv $(ECO2_DELTA)/new/rtl $(ECO2_DELTA)/rtl
+	rm -rf $(ECO2_DELTA)/new
+
+ECO2_DELTA_SYNTH := $(ECO2_DELTA_RTL) flow/synth.tcl flow/abc.script flow/$(DESIGN)/setup.tcl $(STD_LIBS_SS) $(SRAM_LIBS_SS)
+$(ECO2_DELTA)/stamps/synth: $(ECO2_DELTA_SYNTH) FORCE
+	$(call stamp,$(ECO2_DELTA_SYNTH),'LANES=$(LANES)')
+
+$(ECO2_DELTA)/1_synth.v: $(ECO2_DELTA)/stamps/synth
+	@mkdir -p $(ECO2_BUILD)/logs $(ECO2_DELTA)/reports
+	$(call eco2_run,BUILD=$(ECO2_DELTA) RTL="$(ECO2_DELTA_RTL)" $(YOSYS) -q -l $(ECO2_BUILD)/logs/1_synth_delta.log \
+	  -c flow/synth.tcl,1_synth_delta)
+
+ECO2_PATCH_INPUTS := $(BUILD)/1_synth.v $(ECO2_DELTA)/1_synth.v $(ECO_BUILD)/patch.tcl scripts/eco_patch.py \
+  $(STD_LIBS_SS) $(SRAM_LIBS_SS)
 $(ECO2_BUILD)/stamps/patch: $(ECO2_PATCH_INPUTS) FORCE
 	$(call stamp,$(ECO2_PATCH_INPUTS),)
 
 $(ECO2_BUILD)/patch.tcl: $(ECO2_BUILD)/stamps/patch
-	$(call eco2_run,$(PYTHON) scripts/eco_patch.py --released $(ECO_BUILD)/1_synth.v --patched $(ECO2_BUILD)/1_synth.v \
+	$(call eco2_run,$(PYTHON) scripts/eco_patch.py --released $(BUILD)/1_synth.v --patched $(ECO2_DELTA)/1_synth.v \
 	  --libs $(STD_LIBS_SS) --macro-libs $(SRAM_LIBS_SS) --prefix eco2 --work $(ECO2_BUILD)/compare --out $@,eco_patch)
 	@tail -n 2 $(ECO2_BUILD)/logs/eco_patch.out
-# the stage of ECO 1 with the ECO 1 database as its start
+	@[ -s $(ECO_BUILD)/compare/patch_points.txt ] || { echo "eco2: no patch points of ECO 1 to compare"; rm -f $@; exit 1; }
+	@sort $(ECO_BUILD)/compare/patch_points.txt > $(ECO2_BUILD)/compare/eco1_points.txt
+	@shared=$$(sort $(ECO2_BUILD)/compare/patch_points.txt | comm -12 $(ECO2_BUILD)/compare/eco1_points.txt -); \
+	if [ -n "$$shared" ]; then echo "eco2: patch points that ECO 1 also changed:" $$shared; rm -f $@; exit 1; fi
+
+# the stage of ECO 1, with the ECO 1 database as its start
 ECO2_STAGE_INPUTS := $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/regions.tcl $(ECO2_BUILD)/patch.tcl flow/eco1.tcl flow/eco1_route.py \
   scripts/def_splice.py flow/eco1_finish.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
+# The port gates read the reset net, whose pins would pull them into the middle of the die, so nets of more than
+# eight pins are left out of the new cells' starting places and their gates read the nearest net of the reset's
+# buffer tree. Each new cell clears only the fill around itself (trial X1).
+ECO2_SETTINGS := ECO_MEAN_PINS=8 ECO_CELL_WINDOWS=1
 $(ECO2_BUILD)/stamps/eco: $(ECO2_STAGE_INPUTS) FORCE
-	$(call stamp,$(ECO2_STAGE_INPUTS),'NUM_THREADS=$(NUM_THREADS)')
+	$(call stamp,$(ECO2_STAGE_INPUTS),'NUM_THREADS=$(NUM_THREADS)' '$(ECO2_SETTINGS)')
 
 eco2_violations = sed -n 's/^eco route: \([0-9]*\) router violations.*/\1/p' $(ECO2_BUILD)/logs/$(1).out
 
 $(ECO2_BUILD)/6_final.odb: $(ECO2_BUILD)/stamps/eco
 	@mkdir -p $(ECO2_BUILD)/logs $(ECO2_BUILD)/reports
-	$(call eco2_run,ECO_BUILD=$(ECO2_BUILD) ECO_BASE=$(ECO_BUILD)/6_final.odb ECO_TAG=eco2 PATCH=$(ECO2_BUILD)/patch.tcl \
-	  $(OPENROAD) -log $(ECO2_BUILD)/logs/6_1_patched.log flow/eco1.tcl,6_1_patched)
+	$(call eco2_run,ECO_BUILD=$(ECO2_BUILD) ECO_BASE=$(ECO_BUILD)/6_final.odb ECO_TAG=eco2 $(ECO2_SETTINGS) \
+	  PATCH=$(ECO2_BUILD)/patch.tcl $(OPENROAD) -log $(ECO2_BUILD)/logs/6_1_patched.log flow/eco1.tcl,6_1_patched)
 	@grep "^eco:" $(ECO2_BUILD)/logs/6_1_patched.out
 	$(call eco2_run,ECO_IN=$(ECO2_BUILD)/6_1_patched.def ECO_ROUTE=$(ECO2_BUILD)/touched_nets.txt ECO_RELEASE=1 \
 	  ECO_CELLS=$(ECO2_BUILD)/cells.txt ECO_RELEASED=$(ECO2_BUILD)/released_nets.txt ECO_ROUTED=$(ECO2_BUILD)/routed_nets.txt \

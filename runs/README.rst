@@ -5,7 +5,8 @@ Each run below took the full design (``LANES = 2``) as far as the stage named. T
 with ideal clocks until the clock tree exists, and hold is at FF. Area is the placed standard-cell area, with the
 core's size. The records beside this table give the tool's lines, the diagnosis and the fix.
 
-Run R5, the release run of release 1.1, is the table's last row (record "Release run of release 1.1 (run R5)").
+Run R5 is the release run of release 1.1 (record "Release run of release 1.1 (run R5)"). The trials of ECO 2,
+X0a to X1, follow it (record "ECO 2: pixel ports held low in a core reset (trials X0a, X0 and X1)").
 
 The trial scripts that the records name as ``flow/drt1231_*``, ``flow/repeat_trial_*`` and ``flow/odb_compare.py``
 were moved to ``trials/`` after commit ed855b4. No stage reads that folder (see its README).
@@ -591,6 +592,39 @@ were moved to ``trials/`` after commit ed855b4. No stage reads that folder (see 
      - 0 router violations, 0 DRC markers
      - 7,175.0 um2
      - "Release run of release 1.1 (run R5)"
+   * - X0a
+     - the ECO 2 patch from ECO 1's synthesized netlist, on release 1.0's global-route database of commit 7ec4ba1
+     - ECO 2's patch and placement step only: the gate of ``pix_out_first`` read the wrong cell, because ECO 1's
+       synthesis renames the gates of every unit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - "ECO 2: pixel ports held low in a core reset (trials X0a, X0 and X1)"
+   * - X0
+     - the ECO 2 patch from release 1.0's netlist, same database
+     - ECO 2's patch and placement step: port gates in the middle of the die, ``pix_out_last`` +90.4 ps on placement
+       estimates
+     - +39.7 ps (placement estimates, design)
+     - 0
+     - -1.3 ps (placement estimates, before closure)
+     - 
+     - 
+     - 
+     - "ECO 2: pixel ports held low in a core reset (trials X0a, X0 and X1)"
+   * - X1
+     - as X0, with ``ECO_MEAN_PINS=8`` and ``ECO_CELL_WINDOWS=1``
+     - ECO 2's patch and placement step: port gates by their ports on taps of the reset's buffer tree, every pixel
+       port +297 ps or more on placement estimates
+     - +39.7 ps (placement estimates, design)
+     - 0
+     - -1.3 ps (placement estimates, before closure)
+     - 
+     - 
+     - 
+     - "ECO 2: pixel ports held low in a core reset (trials X0a, X0 and X1)"
 
 Empty cells are figures that the stage does not give. F2 is the first run that finished detailed routing. G4 and F1 are read from their stage reports, and G5's runs from the same report procedures in scratch
 sessions.

@@ -111,13 +111,13 @@ except = [
 ]
 reason = "the ECO gates the core domain's ready and valid ports with the synchronized reset: the gates of the old beat position inputs in u_input are removed with the hold cells in front of them, and the new gates are added"
 
-# size of the change, estimated from the patch before the first ECO 2 layout: 16 gates, up to one hold cell on
-# each of the nine changed flop inputs, and a few spare for the rebuilt database
+# Size of the change. No ECO 2 layout has been made yet. Trial X1, on release 1.0's global-route database, added the
+# patch's 16 gates and a hold cell on each of the nine changed flop inputs, and removed eight gates and the nine hold
+# cells in front of those inputs. The maxima leave a few cells spare for the final ECO 1 database.
 [[goal]]
 figure = "cells_added"
 max = 30
 
-# the eight gates that the sweep removes, and the hold cells in their cones
 [[goal]]
 figure = "cells_removed"
 max = 40
@@ -127,8 +127,8 @@ max = 40
 figure = "cells_moved"
 max = 0
 
-# the nets of the changed cells, the held nets that cross a new cell on M1 to M3, and the output nets of the
-# removed cells
+# the nets of the changed cells (46 touched in X1), the held nets that cross a new cell on M1 to M3, and the output
+# nets of the removed cells
 [[goal]]
 figure = "nets_rerouted"
 max = 150

@@ -1,0 +1,95 @@
+ECO 2: pixel ports held low in a core reset (trials X0a, X0 and X1)
+====================================================================
+
+ECO 2 makes release 1.2 from the ECO 1 database (plan, "Release 1.2: pixel ports held low in a core reset"). The
+ECO 1 database of this machine was still being rebuilt (a clean clone of commit 7ec4ba1, ``make eco1`` at 12
+threads, started 19:18 UTC on 2026-12-28) when these trials ran, so they applied the patch to that build's global
+route database of release 1.0 (``5_1_grt.odb``). Outside ``u_regs``, which ECO 2 does not touch, the ECO 1
+database has the same cells and names. The trials judge only the patch and the placement of its cells, with
+placement estimates for every net. No trial routed.
+
+Patch points
+------------
+
+The first patch took its points between ECO 1's synthesized netlist and ECO 2's. Its lines::
+
+    eco_patch: 13692 shared endpoints compared: 112 cec, 13 different, 100 exhaustive, 13467 structure; 0 new, 0 gone
+    eco_patch: 13 patch points, 0 new flops, 16 gates, 36452 released nets reusable, script build/twinspot_dof_eco2/patch.tcl
+
+The 13 points are the four ports and the data inputs of the nine beat position flops of ``u_input``, as the plan
+expects. Trial X0a applied this patch and connected the gate of ``pix_out_first`` to ``u_output.cell_2163``, which
+is an ``INVx1`` driving ``pix_out_first`` in ECO 1's netlist but an ``AND4x1`` fed from ``u_col_lane_0`` in the
+database. The worst path to the port then started at ``u_col_lane_0.result_valid``. A synthesis of ECO 1's RTL
+numbers the gates of every unit anew, while the ECO 1 database keeps release 1.0's names outside ``u_regs``, so
+the patch named the wrong cells. The equivalence check of sign-off would have failed the layout.
+
+The patch points are now taken between release 1.0's synthesized netlist and a synthesis of the 1.0 RTL with ECO
+2's patch alone (``flow/eco2.mk``), and the step fails if a point is also a patch point of ECO 1::
+
+    eco_patch: 13690 shared endpoints compared: 112 cec, 13 different, 77 exhaustive, 13488 structure; 0 new, 0 gone
+    eco_patch: 13 patch points, 0 new flops, 16 gates, 37230 released nets reusable, script build/twinspot_dof_eco2/patch.tcl
+
+The same 13 points, now with 1.0's names (``u_output.cell_2170``, the ``INVx1`` before ``pix_out_first``). The
+sweep removes 17 cells: the eight ``NOR2x1`` gates of the old beat position inputs (``u_input.cell_129`` to
+``cell_134``, ``cell_157`` and ``cell_158``) and the nine hold cells in front of those flops. The hold step then puts
+a new hold cell on each of the nine inputs, which had -10.4 to 9.0 ps of hold on estimated wires.
+
+Placement of the port gates
+---------------------------
+
+In trial X0 every new cell started at the mean place of the pins of its nets, as in ECO 1. The four ``AND2`` gates
+read ``core_reset_n``, whose driver and first buffers lie between (122, 89) and (146, 97) um, and all four came to
+rest between (130, 90) and (144, 83) um. The pixel output ports and their buffers are on the south edge near x = 191 um,
+so the gate of ``pix_out_last`` added about 80 um of wire on each side of it::
+
+    22.7  362.6  210.9  877.5 ^ u_output.cell_4/Y (INVx1_ASAP7_75t_R)
+    22.6  186.3  198.2 1075.8 ^ eco2_cell_20/Y (AND2x2_ASAP7_75t_R)
+     3.4   31.4   98.8 1174.6 ^ output4193/Y (BUFx2_ASAP7_75t_L)
+                        90.4   slack (MET)
+
+Trial X1 leaves nets of more than eight pins out of the starting places and moves each gate input on such a net to
+the net of its buffer tree whose driver is nearest to the gate, which carries the same signal
+(``ECO_MEAN_PINS=8``). Each new cell also clears only the fill within 3 um of itself (``ECO_CELL_WINDOWS=1``),
+because the cells now lie from ``u_input`` to the south edge. ECO 1's stage runs without either setting::
+
+    eco: eco2_cell_21/A reads _32324_, 3.7 um away, in place of core_reset_n
+    eco: eco2_cell_18/A reads _20478_, 11.3 um away, in place of core_reset_n
+    eco: eco2_cell_20/A reads _20478_, 38.5 um away, in place of core_reset_n
+    eco: eco2_cell_17/B reads _20478_, 19.9 um away, in place of core_reset_n
+    eco: u_input.eco2_cell_106/C reads _32318_, 3.7 um away, in place of core_reset_n
+
+Setup at SS and hold at FF of each port, in ps, on placement estimates (``trials/eco2_patch_timing.tcl``), with
+the whole design's worst slacks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - port
+     - release 1.0 (grt database)
+     - X0
+     - X1
+   * - ``pix_in_ready``
+     - 485.8 / 122.5
+     - 474.1 / 123.1
+     - 351.2 / 125.0
+   * - ``pix_out_valid``
+     - 468.3 / 100.5
+     - 320.6 / 154.2
+     - 297.3 / 101.6
+   * - ``pix_out_first``
+     - 503.8 / 80.3
+     - 291.5 / 153.6
+     - 319.6 / 87.0
+   * - ``pix_out_last``
+     - 498.6 / 86.0
+     - 90.4 / 151.3
+     - 343.3 / 96.1
+   * - design, setup / hold
+     - 39.7 / -1.3
+     - 39.7 / -1.3
+     - 39.7 / -1.3
+
+The design's worst slacks are those of the database before closure and do not move. The ECO 2 stage has not yet
+run on an ECO 1 database, so its routing, its sign-off and its ``[frozen]`` figures are not known. The exceptions
+and goals in ``signoff/twinspot_dof_eco2.toml`` come from the counts above.

@@ -57,9 +57,11 @@ runs R2 to R4 did not finish (record "Release runs of release 1.1 (runs R2 to R4
 Release 1.2 gates `pix_in_ready`, `pix_out_valid`, `pix_out_first` and `pix_out_last` with the synchronized core
 reset, which releases 1.0 and 1.1 leave high in the first cycle of a core reset. It is made as ECO 2 on the ECO 1
 database at the level `twinspot_dof_eco2`, with the patches in `eco/eco2/` (plan, "Release 1.2: pixel ports held
-low in a core reset"). Its RTL passes the level's function checks and its early sign-off run. Its layout stage has
-not run yet, so its `[frozen]` exceptions and goals in `signoff/twinspot_dof_eco2.toml` are estimated from the
-patch, and `make signoff` has not been run with the three levels.
+low in a core reset"). Its RTL passes the level's function checks and its early sign-off run. Its patch and
+placement step has run only in trials on release 1.0's global-route database, where every pixel port kept at least
+297 ps of setup on placement estimates (record "ECO 2: pixel ports held low in a core reset (trials X0a, X0 and
+X1)"). The ECO 2 stage has not run on an ECO 1 database, so its `[frozen]` exceptions and goals in
+`signoff/twinspot_dof_eco2.toml` come from those trials, and `make signoff` has not been run with the three levels.
 
 ## Open
 
