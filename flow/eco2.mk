@@ -1,6 +1,6 @@
-# ECO 2 on the ECO 1 database: the round's patched sources synthesized with the release's script, the patch points
-# from the ECO 1 and ECO 2 netlists, the patch applied and placed, the touched nets routed with the others held, and
-# the final database, netlist, parasitics and GDS of the level
+# ECO 2 on the ECO 1 database: the round's patched sources synthesized with the release's script, the patch points,
+# the patch applied and placed, the touched nets routed with the others held, and the final database, netlist,
+# parasitics and GDS of the level
 
 ECO2_BUILD ?= build/twinspot_dof_eco2
 

@@ -32,7 +32,10 @@ The patch points are now taken between release 1.0's synthesized netlist and a s
 The same 13 points, now with 1.0's names (``u_output.cell_2170``, the ``INVx1`` before ``pix_out_first``). The
 sweep removes 17 cells: the eight ``NOR2x1`` gates of the old beat position inputs (``u_input.cell_129`` to
 ``cell_134``, ``cell_157`` and ``cell_158``) and the nine hold cells in front of those flops. The hold step then puts
-a new hold cell on each of the nine inputs, which had -10.4 to 9.0 ps of hold on estimated wires.
+a new hold cell on each of the nine inputs, which had between -10.4 and 9.0 ps of hold on estimated wires in X0 and X1.
+
+Given a copy of ECO 1's patch points with ``pix_out_valid`` added, the step printed ``eco2: patch points that ECO
+1 also changed: pix_out_valid``, removed the patch script and failed.
 
 Placement of the port gates
 ---------------------------
