@@ -1,4 +1,4 @@
-# Routing of the nets that ECO 1 touched, with every other net held as FIXED wiring.
+# Routing of the nets that an ECO touched, with every other net held as FIXED wiring.
 #
 # Why FIXED and not special wires: the router never rips up a net whose wiring is FIXED, and it times its first
 # iterations incrementally, routing only nets that have no wires. Held nets stay ordinary nets, so the router's
@@ -21,6 +21,8 @@
 #   ECO_RELEASE 1 to route also the held signal nets whose M1 to M3 shapes cross a cell added by the ECO
 #               (ECO_CELLS)
 #   ECO_VIOLATIONS  a router report whose violations' signal nets are routed again too (the repair pass)
+#   ECO_ACCESS_PINS a file of pins (instance/pin) whose nets are routed again too: pins on which the router stopped
+#               with DRT-1231 in an earlier attempt
 #   ECO_CHECK_PROBE 1 to take the wires off one held FIXED net after routing, which the held-net comparison must
 #               then fail on; 2 to lay a routed shape's copy into a held special net, which the clearance check
 #               must fail on: the checks' own tests, never set in the flow
@@ -70,6 +72,10 @@ if os.environ.get('ECO_VIOLATIONS'):
     for sources in named:
         from_report |= {plain(source[4:]) for source in sources.split() if source.startswith('net:')}
     from_report -= {'VDD', 'VSS'}
+access_pins = []
+if os.environ.get('ECO_ACCESS_PINS'):
+    with open(os.environ['ECO_ACCESS_PINS']) as handle:
+        access_pins = handle.read().split()
 if not to_route and not from_report:
     fail('no nets to route')
 
@@ -106,6 +112,16 @@ def wire_boxes(wire):
 started = time.time()
 text = open(source).read()
 entries, order, start, end = net_entries(text, source)
+# A held net's kept via on a pin in a worker tile that holds none of the pin's access points stops the router's
+# incremental iterations with DRT-1231 (record "ECO 1", section DRT-1231), so such a pin's net is routed again.
+access_nets = set()
+for pin in access_pins:
+    instance, _, terminal = pin.rpartition('/')
+    owners = [key for key in order if f'( {instance} {terminal} )' in entries[key].split('+', 1)[0]]
+    if len(owners) != 1:
+        fail(f'pin {pin} is on {len(owners)} nets of {source}')
+    access_nets.add(plain(owners[0]))
+to_route |= access_nets
 fixed = 0
 for key in order:
     entry = entries[key]
@@ -196,8 +212,9 @@ found = {plain(net.getName()) for net in block.getNets()}
 absent = sorted(to_route - found)
 if absent:
     fail(f'{len(absent)} nets to route are not in {source}: {" ".join(absent[:10])}')
+access_note = f', {len(access_nets)} for pin access' if access_nets else ''
 print(f'eco route: {len(held)} nets held as FIXED wiring ({fixed} entries), {len(to_route)} to route '
-      f'({len(released)} released), in {time.time() - started:.0f} s')
+      f'({len(released)} released{access_note}), in {time.time() - started:.0f} s')
 
 design.evalTclString('set_routing_layers -signal M2-M7 -clock M4-M7')
 design.evalTclString(f'global_route -congestion_iterations 30 -allow_congestion '
