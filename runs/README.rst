@@ -6,7 +6,7 @@ with ideal clocks until the clock tree exists, and hold is at FF. Area is the pl
 core's size. The records beside this table give the tool's lines, the diagnosis and the fix.
 
 Run R5 is the release run of release 1.1 (record "Release run of release 1.1 (run R5)"). The trials of ECO 2,
-X0a to X1, follow it (record "ECO 2: pixel ports held low in a core reset (trials X0a, X0 and X1)").
+X0a to X2, follow it (record "ECO 2: pixel ports held low in a core reset (trials X0a, X0, X1 and X2)").
 
 The trial scripts that the records name as ``flow/drt1231_*``, ``flow/repeat_trial_*`` and ``flow/odb_compare.py``
 were moved to ``trials/`` after commit ed855b4. No stage reads that folder (see its README).
@@ -602,7 +602,7 @@ were moved to ``trials/`` after commit ed855b4. No stage reads that folder (see 
      - 
      - 
      - 
-     - "ECO 2: pixel ports held low in a core reset (trials X0a, X0 and X1)"
+     - "ECO 2: pixel ports held low in a core reset (trials X0a, X0, X1 and X2)"
    * - X0
      - the ECO 2 patch from release 1.0's netlist, same database
      - ECO 2's patch and placement step: port gates in the middle of the die, ``pix_out_last`` +90.4 ps on placement
@@ -613,7 +613,7 @@ were moved to ``trials/`` after commit ed855b4. No stage reads that folder (see 
      - 
      - 
      - 
-     - "ECO 2: pixel ports held low in a core reset (trials X0a, X0 and X1)"
+     - "ECO 2: pixel ports held low in a core reset (trials X0a, X0, X1 and X2)"
    * - X1
      - as X0, with ``ECO_MEAN_PINS=8`` and ``ECO_CELL_WINDOWS=1``
      - ECO 2's patch and placement step: port gates by their ports on taps of the reset's buffer tree, every pixel
@@ -624,7 +624,19 @@ were moved to ``trials/`` after commit ed855b4. No stage reads that folder (see 
      - 
      - 
      - 
-     - "ECO 2: pixel ports held low in a core reset (trials X0a, X0 and X1)"
+     - "ECO 2: pixel ports held low in a core reset (trials X0a, X0, X1 and X2)"
+   * - X2
+     - ef81b53 with the DRT-1231 retry of 3e773da (then uncommitted), on the routed 1.0 database of commit
+       7ec4ba1 before closure, 3 threads
+     - ``make eco2`` to the final database: first routing attempt stopped by DRT-1231 on F6's pin, second routed,
+       one short left after the single repair pass
+     - -22.6 ps (before closure, as the starting database)
+     - -1019.1 ps
+     - -5.3 ps
+     - 
+     - 1 router violation
+     - 
+     - "ECO 2: pixel ports held low in a core reset (trials X0a, X0, X1 and X2)"
 
 Empty cells are figures that the stage does not give. F2 is the first run that finished detailed routing. G4 and F1 are read from their stage reports, and G5's runs from the same report procedures in scratch
 sessions.

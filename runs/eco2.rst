@@ -1,12 +1,13 @@
-ECO 2: pixel ports held low in a core reset (trials X0a, X0 and X1)
-====================================================================
+ECO 2: pixel ports held low in a core reset (trials X0a, X0, X1 and X2)
+========================================================================
 
 ECO 2 makes release 1.2 from the ECO 1 database (plan, "Release 1.2: pixel ports held low in a core reset"). The
 ECO 1 database of this machine was still being rebuilt (a clean clone of commit 7ec4ba1, ``make eco1`` at 12
 threads, started 19:18 UTC on 2026-12-28) when these trials ran, so they applied the patch to that build's global
 route database of release 1.0 (``5_1_grt.odb``). Outside ``u_regs``, which ECO 2 does not touch, the ECO 1
 database has the same cells and names. The trials judge only the patch and the placement of its cells, with
-placement estimates for every net. No trial routed.
+placement estimates for every net. Trial X2 then ran the whole ECO 2 stage, routing included, on the same build's
+routed database of release 1.0 before closure (``5_route.odb``).
 
 Patch points
 ------------
@@ -93,6 +94,56 @@ the whole design's worst slacks:
      - 39.7 / -1.3
      - 39.7 / -1.3
 
-The design's worst slacks are those of the database before closure and do not move. The ECO 2 stage has not yet
-run on an ECO 1 database, so its routing, its sign-off and its ``[frozen]`` figures are not known. The exceptions
-and goals in ``signoff/twinspot_dof_eco2.toml`` come from the counts above.
+The design's worst slacks are those of the database before closure and do not move.
+
+Routing (trial X2)
+------------------
+
+Trial X2 ran ``make eco2`` at 3 threads with the ECO 1 stage's database replaced by the base build's routed 1.0
+database before closure (``5_route.odb``, the build of commit 7ec4ba1 named above), from 21:50 to 00:11 UTC on
+2026-12-28. The patch and placement step gave the lines of X1. The first routing attempt stopped 27 minutes in::
+
+    [ERROR DRT-1231] Pin u_regs.g_table\[10\].g_entry\[3\].entry\[1\]$_DFF_P_/SE does not have access point
+
+This is the pin of run F6's stop (record "ECO 1", section DRT-1231), on a net that the patch did not touch. The
+stage now writes such a pin to ``access_pins.txt`` and routes again with the pin's net routed too
+(``ECO_ACCESS_PINS``), up to three attempts. The second attempt routed in 71 minutes::
+
+    eco route: 52986 nets held as FIXED wiring (53041 entries), 102 to route (55 released, 1 for pin access), in 31 s
+    eco route: 1 router violations left after 16 iterations, no held net changed, no routed net within 0.5 um of a held special net
+
+The violation was a short on M4 between two routed nets, ``_31365_`` and ``_33175_``. The repair pass routed those
+two again and left one violation, a short on M5 between ``_31365_`` and the held net ``net5247``, so its routing
+was not kept, and the stage ended with one short in the final layout. The repair is now done in up to three
+rounds, and a round whose result is not kept adds its violations' nets to the next round, so that a held net that
+a short moved onto is routed too (``flow/eco2.mk``). X2 ran before that change, and no run has tried it yet.
+
+The final report of X2, against the database it started from:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.0 before closure (``5_route``)
+     - X2 final
+   * - setup SS, worst / TNS
+     - -22.5 / -1004.3 ps
+     - -22.6 / -1019.1 ps
+   * - hold FF, worst / TNS
+     - -6.6 / -95.3 ps
+     - -5.3 / -58.2 ps
+   * - cells
+     - 116,848
+     - 116,864
+   * - setup SS at ``pix_in_ready``, ``pix_out_valid``, ``pix_out_first``, ``pix_out_last``
+     -
+     - 344.6, 332.3, 332.9, 354.4 ps
+
+The worst setup endpoints at SS (``u_row_lane_0.channels[2].u_forward``, ``y[0]``, ``y[2]``, ``y[1]``, ``a[5]`` and
+``a[6]``) are the same five in both reports, in ``u_row_lane_0``, which the patch does not touch: they are the
+misses of the database before closure, which release 1.0's closure stage mends. Every pixel port met its budget
+with its routed wires by 332 ps or more.
+
+The ECO 2 stage has not yet run on an ECO 1 database, so its sign-off and its ``[frozen]`` figures are not known.
+The exceptions and goals in ``signoff/twinspot_dof_eco2.toml`` come from the counts above.
