@@ -35,8 +35,9 @@ power-ratios: $(BUILD)/1_synth.v $(VIEW_FILES)
 reset-xcheck: $(BUILD)/1_synth.v
 	$(PYTHON) scripts/reset_xcheck/run.py --netlist $< --work $(BUILD)/reset_xcheck
 
-scan-shift: $(BUILD)/3_place.odb
-	$(PYTHON) scripts/scan_shift/run.py --netlist $(BUILD)/3_place.v --work $(BUILD)/scan_shift
+# on the global placement's netlist, where the chains are stitched, so that CI runs it beside detailed placement
+scan-shift: $(BUILD)/3_1_global.odb
+	$(PYTHON) scripts/scan_shift/run.py --odb $< --work $(BUILD)/scan_shift
 
 check-faults: placement-faults reset-xcheck-faults scan-shift-faults
 
@@ -48,7 +49,7 @@ reset-xcheck-faults: $(BUILD)/1_synth.v
 	$(PYTHON) tests/checks/reset_xcheck_faults.py --netlist $< --work $(BUILD)/reset_xcheck_faults
 
 # The broken chains are cut from the global placement's netlist, where the chains are complete, so that CI can
-# run them beside detailed placement. The intact chains are simulated on the placed netlist by scan-shift.
+# run them beside detailed placement.
 scan-shift-faults: $(BUILD)/3_1_global.odb
 	@mkdir -p $(BUILD)/scan_shift_faults
 	printf 'read_db %s\nwrite_verilog %s\n' $< $(BUILD)/scan_shift_faults/3_1_global.v \
@@ -84,10 +85,12 @@ early-eco2: $(ECO2_BUILD)/1_synth.v
 	$(ECO2_SIGNOFF) --early $< --out build/signoff/early_eco2
 
 # continuous integration, each step's verdict counted on the last line
-CI_STEPS := model-test cases-check function eco-sources function-eco1:eco-sources eco2-sources:eco-sources \
-  function-eco2:eco2-sources synth eco1-synth:eco-sources early-eco1:eco1-synth eco2-synth:eco2-sources \
+# The three levels' function checks run one after another, so that global placement, the longest step, shares
+# the cores with one of them at a time.
+CI_STEPS := model-test cases-check function eco-sources function-eco1:function eco2-sources:eco-sources \
+  function-eco2:function-eco1 synth eco1-synth:eco-sources early-eco1:eco1-synth eco2-synth:eco2-sources \
   early-eco2:eco2-synth reset-xcheck:synth reset-xcheck-faults:synth ci-place:synth scan-shift-faults:ci-place \
-  place:ci-place early:place check-floorplan:place report-placement:place scan-shift:place placement-faults:place
+  scan-shift:ci-place place:ci-place early:place check-floorplan:place report-placement:place placement-faults:place
 CI_MADE = synth=$(BUILD)/1_synth.v ci-place=$(BUILD)/3_1_global.odb place=$(BUILD)/3_place.odb \
   $(foreach file,$(ECO_RTL) $(ECO_TB),eco-sources=$(file)) $(foreach file,$(ECO2_RTL) $(ECO2_TB),eco2-sources=$(file)) \
   eco1-synth=$(ECO_BUILD)/1_synth.v eco2-synth=$(ECO2_BUILD)/1_synth.v
