@@ -265,8 +265,9 @@ The project's own checks
      - In Icarus, from an unknown start, no control output of the netlist is unknown after the three resets at
        their minimum length, and one tile and a register access pass.
    * - ``scripts/scan_shift``
-     - A pattern shifted through each of the 16 chains of the placed netlist comes out after exactly the chain's
-       length, on the right clock.
+     - A pattern shifted through each of the 16 chains comes out after exactly the chain's length, on the right
+       clock. CI runs it on the global placement's netlist, where the chains are stitched, and ``make signoff`` on
+       every level's final netlist.
    * - ``scripts/check_floorplan.tcl``
      - Utilization, macro halos, orientation and grid, rows beside macros, pin sides, chains and routing layers of
        the placed design and the flow's settings.
@@ -289,16 +290,13 @@ Coverage says that code was reached, not that its effect was checked, and the mu
 What is not run yet
 -------------------
 
-The ECO level's gate-level simulation passed all 24 items on the ECO's final netlist and on the resynthesized
-netlist in the sign-off runs of runs E1 and E1c, and the scan shift simulation and four-state reset check passed on
-both final netlists (chain 15 with 587 flops, the new flop among them). Neither is a release run: both started from
-run R1's database, and the release run of release 1.1 has not finished (record "ECO 1").
+Sign-off's gate-level simulation and the checks that need a routed layout passed at both released levels in run
+R5, the release run of release 1.1 from an empty build folder, with the scan shift simulation and the four-state
+reset check on both final netlists (record "Release run of release 1.1 (run R5)"). The ECO 2 level has no
+signed-off layout yet, so neither its gate-level simulation nor its checks on a final netlist have run.
 
-Gate-level simulation and the checks that need a routed layout passed in the release run's sign-off, run R1 from an
-empty build folder (``gatesim`` 24 of 24 items, and the scan shift simulation and four-state reset check on its
-final netlist). The four-state reset check covers one
-reset sequence (all three resets from time zero) and not a reset alone in mid-traffic. The scan shift
-simulation tests shift only, not capture.
+The four-state reset check covers one reset sequence (all three resets from time zero) and not a reset alone in
+mid-traffic. The scan shift simulation tests shift only, not capture.
 
 Known weaknesses
 ----------------
