@@ -32,9 +32,10 @@ $(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/stamps/patch
 # DEF with every other net's wiring FIXED, and the final database is read from the patched DEF with the routed
 # nets' wiring spliced in. Where the routing leaves violations, a repair pass routes again the signal nets that
 # the router's report names, with every other net held the same way, and its routing is kept only if it leaves
-# fewer.
+# fewer. A held net on whose pin the router stops with DRT-1231 is routed too in another attempt (trial X3, at 3
+# threads; R5 at 12 did not stop).
 ECO1_INPUTS := $(BUILD)/6_final.odb $(BUILD)/regions.tcl $(ECO_BUILD)/patch.tcl flow/eco1.tcl flow/eco1_route.py \
-  scripts/def_splice.py flow/eco1_finish.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
+  flow/eco_route.sh scripts/def_splice.py flow/eco1_finish.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
 $(ECO_BUILD)/stamps/eco: $(ECO1_INPUTS) FORCE
 	$(call stamp,$(ECO1_INPUTS),'NUM_THREADS=$(NUM_THREADS)')
 
@@ -45,10 +46,10 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/stamps/eco
 	$(call eco_run,ECO_BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD)/6_final.odb ECO_TAG=eco1 PATCH=$(ECO_BUILD)/patch.tcl \
 	  $(OPENROAD) -log $(ECO_BUILD)/logs/6_1_patched.log flow/eco1.tcl,6_1_patched)
 	@grep "^eco:" $(ECO_BUILD)/logs/6_1_patched.out
-	$(call eco_run,ECO_IN=$(ECO_BUILD)/6_1_patched.def ECO_ROUTE=$(ECO_BUILD)/touched_nets.txt ECO_RELEASE=1 \
+	ECO_IN=$(ECO_BUILD)/6_1_patched.def ECO_ROUTE=$(ECO_BUILD)/touched_nets.txt ECO_RELEASE=1 \
 	  ECO_CELLS=$(ECO_BUILD)/cells.txt ECO_RELEASED=$(ECO_BUILD)/released_nets.txt ECO_ROUTED=$(ECO_BUILD)/routed_nets.txt \
 	  ECO_OUT=$(ECO_BUILD)/6_2_routed.def ECO_REPORT=$(ECO_BUILD)/reports/6_2_route_drc.rpt \
-	  openroad -python -no_splash -exit flow/eco1_route.py,6_2_route)
+	  flow/eco_route.sh $(ECO_BUILD)
 	@grep "^eco route:" $(ECO_BUILD)/logs/6_2_route.out
 	$(call eco_run,$(PYTHON) scripts/def_splice.py --base $(ECO_BUILD)/6_1_patched.def \
 	  --routed $(ECO_BUILD)/6_2_routed.def --nets $(ECO_BUILD)/routed_nets.txt --out $(ECO_BUILD)/6_2_spliced.def,6_2_splice)

@@ -64,12 +64,12 @@ $(ECO2_BUILD)/patch.tcl: $(ECO2_BUILD)/stamps/patch
 
 # the stage of ECO 1, with the ECO 1 database as its start
 ECO2_STAGE_INPUTS := $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/regions.tcl $(ECO2_BUILD)/patch.tcl flow/eco1.tcl flow/eco1_route.py \
-  scripts/def_splice.py flow/eco1_finish.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
-# Where the router stops with DRT-1231 on a held net's pin (trial X2), that net is routed too in another attempt,
-# up to three. Violations left by the routing are repaired in up to three rounds, each routing again, on the spliced
-# routing kept so far, the signal nets of every violation reported since that routing was kept: in trial X2 one
-# round moved a short between two routed nets onto a held net, which only a round that also routes that net can mend.
-# A round is kept only if it leaves fewer violations.
+  flow/eco_route.sh scripts/def_splice.py flow/eco1_finish.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
+# Where the router stops with DRT-1231 on a held net's pin (trials X2 and X3), that net is routed too in another
+# attempt (flow/eco_route.sh). Violations left by the routing are repaired in up to three rounds, each routing
+# again, on the spliced routing kept so far, the signal nets of every violation reported since that routing was
+# kept: in trial X2 one round moved a short between two routed nets onto a held net, which only a round that also
+# routes that net can mend. A round is kept only if it leaves fewer violations.
 # The port gates read the reset net, whose pins would pull them into the middle of the die, so nets of more than
 # eight pins are left out of the new cells' starting places and their gates read the nearest net of the reset's
 # buffer tree. Each new cell clears only the fill around itself (trial X1).
@@ -84,23 +84,9 @@ $(ECO2_BUILD)/6_final.odb: $(ECO2_BUILD)/stamps/eco
 	$(call eco2_run,ECO_BUILD=$(ECO2_BUILD) ECO_BASE=$(ECO_BUILD)/6_final.odb ECO_TAG=eco2 $(ECO2_SETTINGS) \
 	  PATCH=$(ECO2_BUILD)/patch.tcl $(OPENROAD) -log $(ECO2_BUILD)/logs/6_1_patched.log flow/eco1.tcl,6_1_patched)
 	@grep "^eco:" $(ECO2_BUILD)/logs/6_1_patched.out
-	: > $(ECO2_BUILD)/access_pins.txt
-	attempt=1; \
-	until ECO_IN=$(ECO2_BUILD)/6_1_patched.def ECO_ROUTE=$(ECO2_BUILD)/touched_nets.txt ECO_RELEASE=1 \
+	ECO_IN=$(ECO2_BUILD)/6_1_patched.def ECO_ROUTE=$(ECO2_BUILD)/touched_nets.txt ECO_RELEASE=1 \
 	  ECO_CELLS=$(ECO2_BUILD)/cells.txt ECO_RELEASED=$(ECO2_BUILD)/released_nets.txt ECO_ROUTED=$(ECO2_BUILD)/routed_nets.txt \
-	  ECO_OUT=$(ECO2_BUILD)/6_2_routed.def ECO_REPORT=$(ECO2_BUILD)/reports/6_2_route_drc.rpt \
-	  ECO_ACCESS_PINS=$(ECO2_BUILD)/access_pins.txt \
-	  openroad -python -no_splash -exit flow/eco1_route.py > $(ECO2_BUILD)/logs/6_2_route.out 2>&1; do \
-	  cp $(ECO2_BUILD)/logs/6_2_route.out $(ECO2_BUILD)/logs/6_2_route_$$attempt.out; \
-	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
-	    $(ECO2_BUILD)/logs/6_2_route.out | head -n 1); \
-	  if [ -z "$$pin" ] || [ $$attempt -ge 3 ] || grep -qxF "$$pin" $(ECO2_BUILD)/access_pins.txt; then \
-	    tail -n 30 $(ECO2_BUILD)/logs/6_2_route.out; exit 1; \
-	  fi; \
-	  echo "eco route: attempt $$attempt stopped with DRT-1231 on $$pin, whose net is routed too in the next"; \
-	  echo "$$pin" >> $(ECO2_BUILD)/access_pins.txt; \
-	  attempt=$$((attempt + 1)); \
-	done
+	  ECO_OUT=$(ECO2_BUILD)/6_2_routed.def ECO_REPORT=$(ECO2_BUILD)/reports/6_2_route_drc.rpt flow/eco_route.sh $(ECO2_BUILD)
 	@grep "^eco route:" $(ECO2_BUILD)/logs/6_2_route.out
 	$(call eco2_run,$(PYTHON) scripts/def_splice.py --base $(ECO2_BUILD)/6_1_patched.def \
 	  --routed $(ECO2_BUILD)/6_2_routed.def --nets $(ECO2_BUILD)/routed_nets.txt --out $(ECO2_BUILD)/6_2_spliced.def,6_2_splice)
