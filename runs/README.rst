@@ -879,6 +879,15 @@ In a scratch copy whose ``constraints/func.sdc`` lacked the ``-max`` output dela
     ci: early-eco2 FAILED (exit 2) in 1:13, log build/ci/early-eco2.log
     3 passed, 1 failed
 
+With the two ECO levels' steps, CI took 24.6 minutes (1476 s) on the landing of commit ef81b53, with ``CI=true`` on a
+machine of its own, against the 20-minute aim. From commit 9277938 the three levels' function checks run one after
+another rather than together, so that global placement shares the cores with one of them at a time, and the scan
+shift simulation runs on the global placement's netlist beside detailed placement, which takes it off the longest
+path. On commit de4a518 at 3 threads, at the lowest priority beside run R6's clock tree at 12 threads and trial X3
+at 3, CI took 25.5 minutes (22 passed, 0 failed; global placement 15.1 minutes, detailed placement 4.0 and the
+placement checks' bad inputs 4.4 after it, the scan shift simulation 3.7 beside them). That run does not measure
+the aim. The next landing's CI does.
+
 Build folder and repeatability
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
