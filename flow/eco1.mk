@@ -30,16 +30,15 @@ $(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/stamps/patch
 
 # The patch and placement run on the release database, the routing in a scratch session read from the patched
 # DEF with every other net's wiring FIXED, and the final database is read from the patched DEF with the routed
-# nets' wiring spliced in. Where the routing leaves violations, a repair pass routes again the signal nets that
-# the router's report names, with every other net held the same way, and its routing is kept only if it leaves
-# fewer. A held net on whose pin the router stops with DRT-1231 is routed too in another attempt (trial X3, at 3
-# threads; R5 at 12 did not stop).
+# nets' wiring spliced in. Where the routing leaves violations, up to three repair rounds route again the signal
+# nets that the router's reports name, with every other net held the same way, and a round is kept only if it
+# leaves fewer (flow/eco_repair.sh). A held net on whose pin the router stops with DRT-1231 is routed too in
+# another attempt (flow/eco_route.sh; trial X3 at 3 threads stopped so, R5 at 12 did not).
 ECO1_INPUTS := $(BUILD)/6_final.odb $(BUILD)/regions.tcl $(ECO_BUILD)/patch.tcl flow/eco1.tcl flow/eco1_route.py \
-  flow/eco_route.sh scripts/def_splice.py flow/eco1_finish.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
+  flow/eco_route.sh flow/eco_repair.sh \
+  scripts/def_splice.py flow/eco1_finish.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
 $(ECO_BUILD)/stamps/eco: $(ECO1_INPUTS) FORCE
 	$(call stamp,$(ECO1_INPUTS),'NUM_THREADS=$(NUM_THREADS)')
-
-eco_violations = sed -n 's/^eco route: \([0-9]*\) router violations.*/\1/p' $(ECO_BUILD)/logs/$(1).out
 
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/stamps/eco
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
@@ -53,22 +52,7 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/stamps/eco
 	@grep "^eco route:" $(ECO_BUILD)/logs/6_2_route.out
 	$(call eco_run,$(PYTHON) scripts/def_splice.py --base $(ECO_BUILD)/6_1_patched.def \
 	  --routed $(ECO_BUILD)/6_2_routed.def --nets $(ECO_BUILD)/routed_nets.txt --out $(ECO_BUILD)/6_2_spliced.def,6_2_splice)
-	cp $(ECO_BUILD)/6_2_spliced.def $(ECO_BUILD)/6_3_spliced.def
-	routed=$$($(call eco_violations,6_2_route)); \
-	[ -n "$$routed" ] || { echo "eco: no violation count in the routing log"; exit 1; }; \
-	if [ "$$routed" != 0 ]; then \
-	  $(call eco_run,ECO_IN=$(ECO_BUILD)/6_2_spliced.def ECO_ROUTE= ECO_VIOLATIONS=$(ECO_BUILD)/reports/6_2_route_drc.rpt \
-	    ECO_ROUTED=$(ECO_BUILD)/repaired_nets.txt ECO_OUT=$(ECO_BUILD)/6_3_repaired.def \
-	    ECO_REPORT=$(ECO_BUILD)/reports/6_3_repair_drc.rpt openroad -python -no_splash -exit flow/eco1_route.py,6_3_repair); \
-	  grep "^eco route:" $(ECO_BUILD)/logs/6_3_repair.out; \
-	  repaired=$$($(call eco_violations,6_3_repair)); \
-	  [ -n "$$repaired" ] || { echo "eco: no violation count in the repair log"; exit 1; }; \
-	  if [ "$$repaired" -lt "$$routed" ]; then \
-	    $(call eco_run,$(PYTHON) scripts/def_splice.py --base $(ECO_BUILD)/6_2_spliced.def \
-	      --routed $(ECO_BUILD)/6_3_repaired.def --nets $(ECO_BUILD)/repaired_nets.txt \
-	      --out $(ECO_BUILD)/6_3_spliced.def,6_3_splice); \
-	  fi; \
-	fi
+	PYTHON=$(PYTHON) flow/eco_repair.sh $(ECO_BUILD)
 	cp $(BUILD)/regions.tcl $(ECO_BUILD)/regions.tcl
 	$(call eco_run,ECO_BUILD=$(ECO_BUILD) ECO_PORTS="axi_awready axi_wready" \
 	  $(OPENROAD) -log $(ECO_BUILD)/logs/6_final.log flow/eco1_finish.tcl,6_final)

@@ -64,20 +64,15 @@ $(ECO2_BUILD)/patch.tcl: $(ECO2_BUILD)/stamps/patch
 
 # the stage of ECO 1, with the ECO 1 database as its start
 ECO2_STAGE_INPUTS := $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/regions.tcl $(ECO2_BUILD)/patch.tcl flow/eco1.tcl flow/eco1_route.py \
-  flow/eco_route.sh scripts/def_splice.py flow/eco1_finish.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
-# Where the router stops with DRT-1231 on a held net's pin (trials X2 and X3), that net is routed too in another
-# attempt (flow/eco_route.sh). Violations left by the routing are repaired in up to three rounds, each routing
-# again, on the spliced routing kept so far, the signal nets of every violation reported since that routing was
-# kept: in trial X2 one round moved a short between two routed nets onto a held net, which only a round that also
-# routes that net can mend. A round is kept only if it leaves fewer violations.
+  flow/eco_route.sh flow/eco_repair.sh \
+  scripts/def_splice.py flow/eco1_finish.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc $(FLOW) $(LIBS)
+# The routing attempts and repair rounds are ECO 1's (trials X2 and X3).
 # The port gates read the reset net, whose pins would pull them into the middle of the die, so nets of more than
 # eight pins are left out of the new cells' starting places and their gates read the nearest net of the reset's
 # buffer tree. Each new cell clears only the fill around itself (trial X1).
 ECO2_SETTINGS := ECO_MEAN_PINS=8 ECO_CELL_WINDOWS=1
 $(ECO2_BUILD)/stamps/eco: $(ECO2_STAGE_INPUTS) FORCE
 	$(call stamp,$(ECO2_STAGE_INPUTS),'NUM_THREADS=$(NUM_THREADS)' '$(ECO2_SETTINGS)')
-
-eco2_violations = sed -n 's/^eco route: \([0-9]*\) router violations.*/\1/p' $(ECO2_BUILD)/logs/$(1).out
 
 $(ECO2_BUILD)/6_final.odb: $(ECO2_BUILD)/stamps/eco
 	@mkdir -p $(ECO2_BUILD)/logs $(ECO2_BUILD)/reports
@@ -90,37 +85,7 @@ $(ECO2_BUILD)/6_final.odb: $(ECO2_BUILD)/stamps/eco
 	@grep "^eco route:" $(ECO2_BUILD)/logs/6_2_route.out
 	$(call eco2_run,$(PYTHON) scripts/def_splice.py --base $(ECO2_BUILD)/6_1_patched.def \
 	  --routed $(ECO2_BUILD)/6_2_routed.def --nets $(ECO2_BUILD)/routed_nets.txt --out $(ECO2_BUILD)/6_2_spliced.def,6_2_splice)
-	cp $(ECO2_BUILD)/6_2_spliced.def $(ECO2_BUILD)/6_3_spliced.def
-	: > $(ECO2_BUILD)/repaired_nets.txt
-	best=$$($(call eco2_violations,6_2_route)); \
-	[ -n "$$best" ] || { echo "eco: no violation count in the routing log"; exit 1; }; \
-	cp $(ECO2_BUILD)/reports/6_2_route_drc.rpt $(ECO2_BUILD)/reports/6_3_repair_nets.rpt; \
-	round=1; \
-	while [ "$$best" != 0 ] && [ $$round -le 3 ]; do \
-	  $(call eco2_run,ECO_IN=$(ECO2_BUILD)/6_3_spliced.def ECO_ROUTE= ECO_VIOLATIONS=$(ECO2_BUILD)/reports/6_3_repair_nets.rpt \
-	    ECO_ROUTED=$(ECO2_BUILD)/repaired_round_nets.txt ECO_OUT=$(ECO2_BUILD)/6_3_repaired.def \
-	    ECO_REPORT=$(ECO2_BUILD)/reports/6_3_repair_drc.rpt openroad -python -no_splash -exit flow/eco1_route.py,6_3_repair); \
-	  cp $(ECO2_BUILD)/logs/6_3_repair.out $(ECO2_BUILD)/logs/6_3_repair_$$round.out; \
-	  cp $(ECO2_BUILD)/reports/6_3_repair_drc.rpt $(ECO2_BUILD)/reports/6_3_repair_$$round.rpt; \
-	  grep "^eco route:" $(ECO2_BUILD)/logs/6_3_repair.out; \
-	  repaired=$$($(call eco2_violations,6_3_repair)); \
-	  [ -n "$$repaired" ] || { echo "eco: no violation count in the repair log"; exit 1; }; \
-	  if [ "$$repaired" -lt "$$best" ]; then \
-	    $(call eco2_run,$(PYTHON) scripts/def_splice.py --base $(ECO2_BUILD)/6_3_spliced.def \
-	      --routed $(ECO2_BUILD)/6_3_repaired.def --nets $(ECO2_BUILD)/repaired_round_nets.txt \
-	      --out $(ECO2_BUILD)/6_3_spliced_new.def,6_3_splice); \
-	    mv $(ECO2_BUILD)/6_3_spliced_new.def $(ECO2_BUILD)/6_3_spliced.def; \
-	    sort -u -o $(ECO2_BUILD)/repaired_nets.txt $(ECO2_BUILD)/repaired_nets.txt $(ECO2_BUILD)/repaired_round_nets.txt; \
-	    cp $(ECO2_BUILD)/reports/6_3_repair_drc.rpt $(ECO2_BUILD)/reports/6_3_repair_nets.rpt; \
-	    echo "eco repair: round $$round kept, $$best router violations before, $$repaired after"; \
-	    best=$$repaired; \
-	  else \
-	    cat $(ECO2_BUILD)/reports/6_3_repair_drc.rpt >> $(ECO2_BUILD)/reports/6_3_repair_nets.rpt; \
-	    echo "eco repair: round $$round dropped ($$repaired router violations against $$best); its violations' nets are routed too in the next"; \
-	  fi; \
-	  round=$$((round + 1)); \
-	done; \
-	echo "eco repair: $$best router violations left in the spliced routing"
+	PYTHON=$(PYTHON) flow/eco_repair.sh $(ECO2_BUILD)
 	cp $(ECO_BUILD)/regions.tcl $(ECO2_BUILD)/regions.tcl
 	$(call eco2_run,ECO_BUILD=$(ECO2_BUILD) ECO_PORTS="pix_in_ready pix_out_valid pix_out_first pix_out_last" \
 	  $(OPENROAD) -log $(ECO2_BUILD)/logs/6_final.log flow/eco1_finish.tcl,6_final)
