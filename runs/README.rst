@@ -5,8 +5,8 @@ Each run below took the full design (``LANES = 2``) as far as the stage named. T
 with ideal clocks until the clock tree exists, and hold is at FF. Area is the placed standard-cell area, with the
 core's size. The records beside this table give the tool's lines, the diagnosis and the fix.
 
-Run R5 is the release run of release 1.1 (record "Release run of release 1.1 (run R5)"). The trials of ECO 2,
-X0a to X2, follow it (record "ECO 2: pixel ports held low in a core reset (trials X0a, X0, X1 and X2)").
+Run R5 is the release run of release 1.1 (record "Release run of release 1.1 (run R5)"), and run R6, in progress,
+that of release 1.2 (record "Release run of release 1.2 (run R6)"). The trials of ECO 2, X0a to X3, come between (record "ECO 2: pixel ports held low in a core reset (trials X0a to X3)").
 
 The trial scripts that the records name as ``flow/drt1231_*``, ``flow/repeat_trial_*`` and ``flow/odb_compare.py``
 were moved to ``trials/`` after commit ed855b4. No stage reads that folder (see its README).
@@ -602,7 +602,7 @@ were moved to ``trials/`` after commit ed855b4. No stage reads that folder (see 
      - 
      - 
      - 
-     - "ECO 2: pixel ports held low in a core reset (trials X0a, X0, X1 and X2)"
+     - "ECO 2: pixel ports held low in a core reset (trials X0a to X3)"
    * - X0
      - the ECO 2 patch from release 1.0's netlist, same database
      - ECO 2's patch and placement step: port gates in the middle of the die, ``pix_out_last`` +90.4 ps on placement
@@ -613,7 +613,7 @@ were moved to ``trials/`` after commit ed855b4. No stage reads that folder (see 
      - 
      - 
      - 
-     - "ECO 2: pixel ports held low in a core reset (trials X0a, X0, X1 and X2)"
+     - "ECO 2: pixel ports held low in a core reset (trials X0a to X3)"
    * - X1
      - as X0, with ``ECO_MEAN_PINS=8`` and ``ECO_CELL_WINDOWS=1``
      - ECO 2's patch and placement step: port gates by their ports on taps of the reset's buffer tree, every pixel
@@ -624,7 +624,7 @@ were moved to ``trials/`` after commit ed855b4. No stage reads that folder (see 
      - 
      - 
      - 
-     - "ECO 2: pixel ports held low in a core reset (trials X0a, X0, X1 and X2)"
+     - "ECO 2: pixel ports held low in a core reset (trials X0a to X3)"
    * - X2
      - ef81b53 with the DRT-1231 retry of 3e773da (then uncommitted), on the routed 1.0 database of commit
        7ec4ba1 before closure, 3 threads
@@ -636,7 +636,30 @@ were moved to ``trials/`` after commit ed855b4. No stage reads that folder (see 
      - 
      - 1 router violation
      - 
-     - "ECO 2: pixel ports held low in a core reset (trials X0a, X0, X1 and X2)"
+     - "ECO 2: pixel ports held low in a core reset (trials X0a to X3)"
+   * - X3
+     - ea6bee8's ECO stages, on the base build's final 1.0 database of commit 7ec4ba1, 3 threads
+     - ``make eco2``: ECO 1's stage (DRT-1231 retry, 4 router violations repaired to 0), then ECO 2's, routing
+       when this table was written
+     - +15.0 ps (ECO 1 final)
+     - 0
+     - +3.5 ps (ECO 1 final)
+     - 
+     - 0 router violations (ECO 1)
+     - 
+     - "ECO 2: pixel ports held low in a core reset (trials X0a to X3)"
+   * - R6
+     - a clean clone of 3e773da with an empty build folder, fast-forwarded to 0083865 in the closure stage, 12
+       threads
+     - ``make signoff RECORD=1``, the release run of release 1.2, from 03:50 UTC on 2026-12-29: release 1.0's
+       stages through detailed routing with R5's figures, in the closure stage when this table was written
+     - -21.1 ps (detailed routing, before closure)
+     - -954.5 ps
+     - -5.6 ps
+     - 
+     - 0 router violations
+     - 7,165.2 um2 (global route)
+     - "Release run of release 1.2 (run R6)"
 
 Empty cells are figures that the stage does not give. F2 is the first run that finished detailed routing. G4 and F1 are read from their stage reports, and G5's runs from the same report procedures in scratch
 sessions.

@@ -1,5 +1,5 @@
-ECO 2: pixel ports held low in a core reset (trials X0a, X0, X1 and X2)
-========================================================================
+ECO 2: pixel ports held low in a core reset (trials X0a to X3)
+==============================================================
 
 ECO 2 makes release 1.2 from the ECO 1 database (plan, "Release 1.2: pixel ports held low in a core reset"). The
 ECO 1 database of this machine was still being rebuilt (a clean clone of commit 7ec4ba1, ``make eco1`` at 12
@@ -145,5 +145,52 @@ The worst setup endpoints at SS (``u_row_lane_0.channels[2].u_forward``, ``y[0]`
 misses of the database before closure, which release 1.0's closure stage mends. Every pixel port met its budget
 with its routed wires by 332 ps or more.
 
-The ECO 2 stage has not yet run on an ECO 1 database, so its sign-off and its ``[frozen]`` figures are not known.
-The exceptions and goals in ``signoff/twinspot_dof_eco2.toml`` come from the counts above.
+ECO 1 and ECO 2 on a final database (trial X3)
+----------------------------------------------
+
+Trial X3 ran ``make eco2`` at 3 threads from the base build's final 1.0 database (commit 7ec4ba1, written at 23:49
+UTC on 2026-12-28), so that ECO 1's stage ran first with the scripts as they now are, from 03:50 UTC on 2026-12-29.
+The base build's detailed routing took another course than R5's from the clock tree on (22 iterations), so this
+1.0 database is not R5's. ECO 1's patch and placement step wrote a patched DEF equal byte for byte to the one that
+the base build's own ECO 1 stage (commit 7ec4ba1, before ``flow/eco1.tcl`` took its options) had written from the
+same database, with the same 131 added and 125 removed cells.
+
+ECO 1's routing at 3 threads then stopped 9 minutes in with DRT-1231 on the pin of X2's and F6's stop, which R5's
+ECO 1 stage at 12 threads did not meet. The stage then had no second attempt, so the attempts of X2's ECO 2 stage
+now serve both ECO levels (``flow/eco_route.sh``), and X3 was started again from ECO 1's patch step. Its lines::
+
+    eco route: attempt 1 stopped with DRT-1231 on u_regs.g_table\[10\].g_entry\[3\].entry\[1\]$_DFF_P_/SE, whose net is routed too in the next
+    eco route: 52855 nets held as FIXED wiring (53002 entries), 318 to route (147 released, 1 for pin access), in 58 s
+    eco route: 4 router violations left after 16 iterations, no held net changed, no routed net within 0.5 um of a held special net
+    eco route: 53165 nets held as FIXED wiring (53165 entries), 8 to route (0 released), in 21 s
+    eco route: 0 router violations left after 16 iterations, no held net changed, no routed net within 0.5 um of a held special net
+
+The four violations were three shorts and one cut spacing, and the repair pass left none. The attempts took 25 and
+66 minutes and the repair 35, 2 hours 16 minutes for the stage at 3 threads. The repair rounds of ECO 2's stage
+now serve ECO 1 too (``flow/eco_repair.sh``), whose first round is the former single pass. Against the 1.0 database
+that it started from, the final report of X3's ECO 1 level reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - base build, 1.0 final
+     - X3, ECO 1 final
+   * - setup SS / FF, worst
+     - +12.2 / +300.6 ps
+     - +15.0 / +303.8 ps
+   * - hold SS / FF, worst
+     - +20.1 / +3.4 ps
+     - +20.1 / +3.5 ps
+   * - cells
+     - 116,950
+     - 116,947
+
+X3's ECO 2 stage started at 06:49 on that ECO 1 database. Its patch step removed the cells of X1 (the eight
+``NOR2x1`` gates ``u_input.cell_129`` to ``cell_134``, ``cell_157`` and ``cell_158``, and the hold cells
+``hold7500``, ``hold7536``, ``hold7559``, ``hold7568``, ``hold7570``, ``hold7598``, ``hold7654``, ``hold8033`` and
+``hold8198``) and added 25, and 105 nets were routed in its first attempt (46 touched, 59 released).
+
+The exceptions and goals in ``signoff/twinspot_dof_eco2.toml`` come from the counts above. No ECO 2 layout has
+been through sign-off.

@@ -45,7 +45,7 @@ routed netlist with its SPEF.
 |---|---|---|---|
 | 1.0 | 0856b4a | R1, 22:20 UTC on 2026-12-26 to 04:59 on 2026-12-27 | `SIGNOFF PASS`; scan shift, four-state reset, final report and both power ratios passed; `make handoff` views read back. Signed off |
 | 1.1 | 563b3b3 | R5, 05:41 to 11:48 UTC on 2026-12-28 (6 h 7 min, one part) | `SIGNOFF PASS` for `twinspot_dof` and `twinspot_dof_eco1`; scan shift, four-state reset, final report and both power ratios passed on both final layouts; `make handoff` views read back. Signed off |
-| 1.2 | not yet | none | RTL, testbench and ECO 2 flow in place; no ECO 2 layout made yet. Not signed off |
+| 1.2 | not yet | R6, from 03:50 UTC on 2026-12-29, in progress | release 1.0's stages through detailed routing with R5's figures; ECO levels, sign-off and checks not yet run. Not signed off |
 
 Release 1.1 registers the AXI write readies, which release 1.0 drives combinationally from the write valids. It is
 made as ECO 1 on the 1.0 database at the level `twinspot_dof_eco1`, with the 1.0 RTL, constraints and flow kept and
@@ -57,15 +57,26 @@ runs R2 to R4 did not finish (record "Release runs of release 1.1 (runs R2 to R4
 Release 1.2 gates `pix_in_ready`, `pix_out_valid`, `pix_out_first` and `pix_out_last` with the synchronized core
 reset, which releases 1.0 and 1.1 leave high in the first cycle of a core reset. It is made as ECO 2 on the ECO 1
 database at the level `twinspot_dof_eco2`, with the patches in `eco/eco2/` (plan, "Release 1.2: pixel ports held
-low in a core reset"). Its RTL passes the level's function checks and its early sign-off run. Its patch and
-placement step has run only in trials on release 1.0's global-route database, where every pixel port kept at least
-297 ps of setup on placement estimates (record "ECO 2: pixel ports held low in a core reset (trials X0a, X0 and
-X1)"). The ECO 2 stage has not run on an ECO 1 database, so its `[frozen]` exceptions and goals in
-`signoff/twinspot_dof_eco2.toml` come from those trials, and `make signoff` has not been run with the three levels.
+low in a core reset"). Its RTL passes the level's function checks and its early sign-off run. Trials X2 and X3 ran
+the ECO 2 stage on the base build's databases of release 1.0 before closure and of ECO 1, at 3 threads (record
+"ECO 2: pixel ports held low in a core reset (trials X0a to X3)"). In X2, every pixel port met its budget with its
+routed wires by 332 ps or more. No ECO 2 layout has been through sign-off, so the `[frozen]` exceptions and goals in
+`signoff/twinspot_dof_eco2.toml` still come from the trials' counts.
+
+The release run R6, one `make signoff RECORD=1` of the three levels from an empty build folder, was started at 03:50
+UTC on 2026-12-29 (record "Release run of release 1.2 (run R6)"). It needs about seven hours, more than a
+session here, so it runs in parts in the same build folder, and a stage is redone only when the content of its
+inputs changes. Its first part reached release 1.0's closure stage with R5's figures at every stage. The targets
+table stays release 1.1's until R6 ends.
 
 ## Open
 
-* release 1.2: no ECO 2 layout and no release run yet; the figures above are release 1.1's
+* release 1.2: release run R6 not finished, no ECO 2 layout through sign-off; the figures above are release 1.1's
+* the ECO stages' routing stops with DRT-1231 on the pin `u_regs.g_table[10].g_entry[3].entry[1]$_DFF_P_/SE` of a
+  held net in some runs (F6, X2, X3) and is routed again with that net (`flow/eco_route.sh`); the cause in the
+  router was not traced
+* the ECO stages' repair rounds after the first (`flow/eco_repair.sh`) have run only with a stub router, not on a
+  layout
 * with `LANES = 1`, bench runs `idle` and `commit` fail on a latency and a back-to-back count written for two lanes
   (verification notes, "Testbench runs"); the other 10 runs pass there
 * the release 1.2 bench leaves out a cycle next to a `core_rst_n` change within 0.1 ns of a `core_clk` edge, so a
@@ -79,15 +90,17 @@ X1)"). The ECO 2 stage has not run on an ECO 1 database, so its `[frozen]` excep
 * release 1.0's closure stage routes the whole design again in each round (84 and 70 minutes in R1); an incremental
   stage would change the 1.0 flow, which release 1.1 keeps
 * runs do not repeat byte for byte at the pinned thread count (F6 to F8 from placement on, R3 and R4 from the clock
-  tree stage; R5 took R4's course, its routed DEF equal to R4's); `optimize_mirroring` follows the session's memory
+  tree stage, the base build of trials X0a to X3 from the clock tree; R5 took R4's course, its routed DEF equal to
+  R4's, and R6 R5's routing course); `optimize_mirroring` follows the session's memory
   layout (trial M1), other causes were not traced
 * the 0.2 ps shift of the mean `core_clk` arrival in the ECO layouts, which add no `core_clk` sink, is not traced
 * the ECO's nets-rerouted goal was raised from 400 to 480 after sign-off was seen to count removed nets (reason in
   `signoff/twinspot_dof_eco1.toml`)
 * the flow's hold repair also buffers `scan_en` paths to `SE` pins, which both sign-off modes hold constant
 * the quarter-load ratio passes by about 0.05 mW (39.61% against 40%)
-* CI's 20-minute aim: one run alone with `CI=true` on commit d66c15e took 21.3 minutes (16 passed, 0 failed), 12.5
-  of them in floorplan and global placement, the flow's own stages (`runs/README.rst`, "CI on a machine of its own")
+* CI's 20-minute aim: CI took 24.6 minutes with `CI=true` on the landing of commit ef81b53, with the ECO levels'
+  early steps added. The function checks now run one after another and the scan shift simulation beside detailed
+  placement, which is not yet measured on a machine of its own (`runs/README.rst`, "CI")
 
 ## Tools
 
