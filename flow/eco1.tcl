@@ -484,6 +484,11 @@ if {[llength $hold_cells]} {
   check_placement -verbose
 }
 filler_placement -prefix [string toupper $tag]_FILL_ $fill_cells
+
+# An ECO level's final database is read back from DEF and has lost the grid's connection rules, so without these
+# global_connect leaves the next ECO's new cells and fill off the supply nets (trial X3).
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # figures of the change

@@ -78,3 +78,23 @@ closure), so trial X3's ECO 1 stage started from a 1.0 database that is not R5's
 
 The router reported 1:24:22 elapsed and 8:31:47 of processor time, with a peak of 21.7 GB. The stages ran slower
 than R5's while CI and trial X3 shared the machine.
+
+Closure stage, final stage and GDS of release 1.0
+-------------------------------------------------
+
+The closure stage printed R5's lines, round for round, and its two full routings took R5's iterations, count for
+count::
+
+    round 1  17528 3062 2558 376 195 93 88 88 12 9 5 5 1 1 0
+    round 2  17093 3192 2699 406 150 78 22 21 21 0
+
+    eco: round 1, before, worst slack ss setup 6.0 ps, ss hold -0.9 ps, ff setup 383.6 ps, ff hold -3.0 ps, 14 slew violations
+    eco: round 2, before, worst slack ss setup 16.4 ps, ss hold 22.6 ps, ff setup 383.3 ps, ff hold 3.6 ps, 1 slew violations
+    eco: round 3, before, worst slack ss setup 9.2 ps, ss hold 21.8 ps, ff setup 383.3 ps, ff hold 4.3 ps, 0 slew violations
+
+The stage wrote its database at 08:28:45, the final stage ``6_final.odb`` at 08:32:10 and the GDS at 08:33:26,
+4:43:28 from the start (R5 4:57:16). The final stage's report equals R5's figures: 116,973 cells with fill, setup
+-3.8 ps at SS on ``scan_en`` paths (TNS -52.4 ps; sign-off times ``scan_en`` in ``shift``), +294.7 ps at FF; hold
++21.8 ps SS, +4.3 ps FF; mean register arrival of ``core_clk`` 481.0 ps SS and 289.8 ps FF, of ``cfg_clk`` 498.6
+and 291.1 ps. From 08:33, ``make signoff`` runs release 1.0's sign-off beside the ECO 1 stage and the project's
+checks on the 1.0 layout.
