@@ -8,7 +8,9 @@ ECO2_BUILD ?= build/twinspot_dof_eco2
 eco2-synth: $(ECO2_BUILD)/1_synth.v
 eco2-patch: $(ECO2_BUILD)/patch.tcl
 eco2: $(ECO2_BUILD)/6_final.odb
-eco2-gds: $(ECO2_BUILD)/6_final.gds
+# The level's sign-off reads its patched sources and their synthesis, which the layout itself does not need (its
+# patch points come from the delta synthesis below), so the GDS target makes them too.
+eco2-gds: $(ECO2_BUILD)/6_final.gds $(ECO2_BUILD)/1_synth.v
 
 eco2_run = $(1) > $(ECO2_BUILD)/logs/$(2).out 2>&1 || { tail -n 30 $(ECO2_BUILD)/logs/$(2).out; exit 1; }
 

@@ -56,3 +56,8 @@ $(ECO2_RTL) $(ECO2_TB) &: $(ECO2_STAMP)
 	patch --no-backup-if-mismatch --fuzz=0 -p1 -d $(ECO2_SRC).new -i $(CURDIR)/eco/eco2/tb.patch
 	rm -rf $(ECO2_SRC)
 	mv $(ECO2_SRC).new $(ECO2_SRC)
+
+# The power runs of make signoff simulate each level's patched bench (flow/checks.mk comes before this file, so the
+# prerequisites are added here).
+power-ratios-eco1: $(ECO_TB)
+power-ratios-eco2: $(ECO2_TB)
