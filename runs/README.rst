@@ -6,7 +6,7 @@ with ideal clocks until the clock tree exists, and hold is at FF. Area is the pl
 core's size. The records beside this table give the tool's lines, the diagnosis and the fix.
 
 Run R5 is the release run of release 1.1 (record "Release run of release 1.1 (run R5)"), and run R6, in progress,
-that of release 1.2 (record "Release run of release 1.2 (run R6)"). The trials of ECO 2, X0a to X3, come between (record "ECO 2: pixel ports held low in a core reset (trials X0a to X3)").
+that of release 1.2 (record "Release run of release 1.2 (run R6)"). The trials of ECO 2, X0a to X4, come between (record "ECO 2: pixel ports held low in a core reset (trials X0a to X4)").
 
 The trial scripts that the records name as ``flow/drt1231_*``, ``flow/repeat_trial_*`` and ``flow/odb_compare.py``
 were moved to ``trials/`` after commit ed855b4. No stage reads that folder (see its README).
@@ -602,7 +602,7 @@ were moved to ``trials/`` after commit ed855b4. No stage reads that folder (see 
      - 
      - 
      - 
-     - "ECO 2: pixel ports held low in a core reset (trials X0a to X3)"
+     - "ECO 2: pixel ports held low in a core reset (trials X0a to X4)"
    * - X0
      - the ECO 2 patch from release 1.0's netlist, same database
      - ECO 2's patch and placement step: port gates in the middle of the die, ``pix_out_last`` +90.4 ps on placement
@@ -613,7 +613,7 @@ were moved to ``trials/`` after commit ed855b4. No stage reads that folder (see 
      - 
      - 
      - 
-     - "ECO 2: pixel ports held low in a core reset (trials X0a to X3)"
+     - "ECO 2: pixel ports held low in a core reset (trials X0a to X4)"
    * - X1
      - as X0, with ``ECO_MEAN_PINS=8`` and ``ECO_CELL_WINDOWS=1``
      - ECO 2's patch and placement step: port gates by their ports on taps of the reset's buffer tree, every pixel
@@ -624,7 +624,7 @@ were moved to ``trials/`` after commit ed855b4. No stage reads that folder (see 
      - 
      - 
      - 
-     - "ECO 2: pixel ports held low in a core reset (trials X0a to X3)"
+     - "ECO 2: pixel ports held low in a core reset (trials X0a to X4)"
    * - X2
      - ef81b53 with the DRT-1231 retry of 3e773da (then uncommitted), on the routed 1.0 database of commit
        7ec4ba1 before closure, 3 threads
@@ -636,18 +636,30 @@ were moved to ``trials/`` after commit ed855b4. No stage reads that folder (see 
      - 
      - 1 router violation
      - 
-     - "ECO 2: pixel ports held low in a core reset (trials X0a to X3)"
+     - "ECO 2: pixel ports held low in a core reset (trials X0a to X4)"
    * - X3
      - ea6bee8's ECO stages, on the base build's final 1.0 database of commit 7ec4ba1, 3 threads
-     - ``make eco2``: ECO 1's stage (DRT-1231 retry, 4 router violations repaired to 0), then ECO 2's, routing
-       when this table was written
-     - +15.0 ps (ECO 1 final)
+     - ``make eco2``: ECO 1's stage (DRT-1231 retry, 4 router violations repaired to 0), then ECO 2's (no repair
+       needed); sign-off of the ECO 2 layout failed ``grid`` and ``ir``, 1850 supply pins of new cells and fill on
+       no net, and ``record`` (no ``--record``), and passed 26 checks
+     - +15.1 ps (ECO 2 final)
      - 0
-     - +3.5 ps (ECO 1 final)
+     - +3.0 ps (ECO 2 final)
      - 
-     - 0 router violations (ECO 1)
+     - 0 router violations (both levels)
      - 
-     - "ECO 2: pixel ports held low in a core reset (trials X0a to X3)"
+     - "ECO 2: pixel ports held low in a core reset (trials X0a to X4)"
+   * - X4
+     - 3a40180, on X3's ECO 1 database
+     - ECO 2's patch and placement step alone, with the grid's connection rules added: 0 of 241,502 supply pins on
+       no net (X3: 1,850)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - "ECO 2: pixel ports held low in a core reset (trials X0a to X4)"
    * - R6
      - a clean clone of 3e773da with an empty build folder, fast-forwarded to 0083865 in the closure stage, 12
        threads

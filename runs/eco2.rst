@@ -1,4 +1,4 @@
-ECO 2: pixel ports held low in a core reset (trials X0a to X3)
+ECO 2: pixel ports held low in a core reset (trials X0a to X4)
 ==============================================================
 
 ECO 2 makes release 1.2 from the ECO 1 database (plan, "Release 1.2: pixel ports held low in a core reset"). The
@@ -192,5 +192,68 @@ X3's ECO 2 stage started at 06:49 on that ECO 1 database. Its patch step removed
 ``hold7500``, ``hold7536``, ``hold7559``, ``hold7568``, ``hold7570``, ``hold7598``, ``hold7654``, ``hold8033`` and
 ``hold8198``) and added 25, and 105 nets were routed in its first attempt (46 touched, 59 released).
 
-The exceptions and goals in ``signoff/twinspot_dof_eco2.toml`` come from the counts above. No ECO 2 layout has
-been through sign-off.
+Its lines::
+
+    eco: 16 cells added by the patch
+    eco: 17 cells swept
+    eco: eco2_cell_21/A reads _32324_, 3.7 um away, in place of core_reset_n
+    eco route: 53076 nets held as FIXED wiring (53135 entries), 105 to route (59 released), in 32 s
+    eco route: 0 router violations left after 16 iterations, no held net changed, no routed net within 0.5 um of a held special net
+    eco repair: 0 router violations left in the spliced routing
+
+The stage ended at 07:58, 69 minutes after it started at 3 threads, with no DRT-1231 and no repair. Its final
+report, against the ECO 1 database that it started from:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - X3, ECO 1 final
+     - X3, ECO 2 final
+   * - setup SS / FF, worst
+     - +15.0 / +303.8 ps
+     - +15.1 / +304.0 ps
+   * - hold SS / FF, worst
+     - +20.1 / +3.5 ps
+     - +20.1 / +3.0 ps
+   * - cells
+     - 116,947
+     - 116,930
+
+The output delay paths of the four ports at SS have +351.8 ps (``pix_in_ready``), +329.8 ps (``pix_out_valid``),
++332.6 ps (``pix_out_first``) and +352.6 ps (``pix_out_last``).
+
+Sign-off of X3's ECO 2 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/twinspot_dof_eco2.toml -j 3``, without ``--record``, on X3's ECO 2 layout (from 08:44 UTC,
+rc 1 at 09:24) passed 26 checks, among them ``frozen`` (11 of 11, 17 placement changes allowed), ``slack`` (36 of
+36), ``equiv``, ``lvs``, ``drc``, ``gatesim``, ``bench`` and ``goals``, and failed three:
+
+* ``grid``: "1850 supply pins are on no net of their kind (global_connect ties cells that were added late):
+  ECO2_FILL_0_3420/VDD, ...".
+* ``ir``: "the current of eco2_cell_17, eco2_cell_18, eco2_cell_20 and 22 more cannot be counted, since their
+  supply pins are on no supply net", the same cause.
+* ``record``: no row of ``runs/signoff.csv`` for the level, as expected of a trial run without ``--record``.
+
+An ECO level's final database is read back from its DEF and holds no global connection rules, so the patch step's
+``global_connect`` on the ECO 1 database tied nothing: ECO 1's stage starts from release 1.0's database, which still
+has them, and its sign-off passed ``grid``. The patch step now adds the rules for ``VDD`` and ``VSS`` before
+``global_connect`` (commit 3a40180). On a release 1.0 database that has them, the rules are then listed twice,
+which ties the same pins.
+
+Patch step with the rules (trial X4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial X4 ran ECO 2's patch and placement step alone with commit 3a40180 on X3's ECO 1 database. A count of the
+supply pins of every instance that are on no net (a Tcl loop in an OpenROAD session over ``getITerms``, run by hand
+and not kept) gave::
+
+    count: .../e2/6_1_patched.odb: 1850 of 241502 supply pins on no net
+    count: .../x4/6_1_patched.odb: 0 of 241502 supply pins on no net
+
+The first count is of X3's patched database, the second of X4's. X4 was neither routed nor signed off; release
+1.2's layout is that of run R6 (record "Release run of release 1.2 (run R6)").
+
+The exceptions and goals in ``signoff/twinspot_dof_eco2.toml`` come from the counts of X3's ECO 2 stage above.

@@ -33,7 +33,7 @@ Stages through detailed routing
      - 03:51:40 (netlist)
      - 1:42
      - 1:16
-     - 46,661 cells, 5,902.7 um2; netlist equal byte for byte to the base build's of trials X0a to X3
+     - 46,661 cells, 5,902.7 um2; netlist equal byte for byte to the base build's of trials X0a to X4
    * - floorplan
      - 03:53:19
      - 3:21

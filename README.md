@@ -59,7 +59,7 @@ reset, which releases 1.0 and 1.1 leave high in the first cycle of a core reset.
 database at the level `twinspot_dof_eco2`, with the patches in `eco/eco2/` (plan, "Release 1.2: pixel ports held
 low in a core reset"). Its RTL passes the level's function checks and its early sign-off run. Trials X2 and X3 ran
 the ECO 2 stage on the base build's databases of release 1.0 before closure and of ECO 1, at 3 threads (record
-"ECO 2: pixel ports held low in a core reset (trials X0a to X3)"). In X2, every pixel port met its budget with its
+"ECO 2: pixel ports held low in a core reset (trials X0a to X4)"). In X2, every pixel port met its budget with its
 routed wires by 332 ps or more. No ECO 2 layout has been through sign-off, so the `[frozen]` exceptions and goals in
 `signoff/twinspot_dof_eco2.toml` still come from the trials' counts.
 
@@ -90,7 +90,7 @@ table stays release 1.1's until R6 ends.
 * release 1.0's closure stage routes the whole design again in each round (84 and 70 minutes in R1); an incremental
   stage would change the 1.0 flow, which release 1.1 keeps
 * runs do not repeat byte for byte at the pinned thread count (F6 to F8 from placement on, R3 and R4 from the clock
-  tree stage, the base build of trials X0a to X3 from the clock tree; R5 took R4's course, its routed DEF equal to
+  tree stage, the base build of trials X0a to X4 from the clock tree; R5 took R4's course, its routed DEF equal to
   R4's, and R6 R5's routing course); `optimize_mirroring` follows the session's memory
   layout (trial M1), other causes were not traced
 * the 0.2 ps shift of the mean `core_clk` arrival in the ECO layouts, which add no `core_clk` sink, is not traced
