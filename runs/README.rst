@@ -921,7 +921,9 @@ shift simulation runs on the global placement's netlist beside detailed placemen
 path. On commit de4a518 at 3 threads, at the lowest priority beside run R6's clock tree at 12 threads and trial X3
 at 3, CI took 25.5 minutes (22 passed, 0 failed; global placement 15.1 minutes, detailed placement 4.0 and the
 placement checks' bad inputs 4.4 after it, the scan shift simulation 3.7 beside them). That run does not measure
-the aim. The next landing's CI does.
+the aim. On the landing of commit 3a40180, the first with that ordering, CI passed in 1003 seconds (16.7 minutes),
+the time that the landing's report gives; the steps' own times from that run were not kept. That meets the
+20-minute aim with 3.3 minutes to spare.
 
 Build folder and repeatability
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

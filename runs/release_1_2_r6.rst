@@ -9,7 +9,7 @@ and the project's checks on every final layout.
 
 At 06:58:53, while release 1.0's closure stage ran, the clone was fast-forwarded to commit 0083865, which moves the
 ECO stages' routing attempts and repair rounds into ``flow/eco_route.sh`` and ``flow/eco_repair.sh`` (trials X2 and
-X3, record "ECO 2: pixel ports held low in a core reset"). From 3e773da to 0083865 no file that a stage of release
+X3, record "ECO 2: pixel ports held low in a core reset (trials X0a to X4)"). From 3e773da to 0083865 no file that a stage of release
 1.0 reads changed, nor ``scripts/signoff.sh``. The make of release 1.0's stages had read its makefiles at the start,
 and each later step of ``scripts/signoff.sh`` starts a make of its own, which reads 0083865's. Beside the run, CI ran
 once at the lowest priority from 03:59 to 04:25, and trial X3 ran at 3 threads throughout.

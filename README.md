@@ -98,9 +98,6 @@ table stays release 1.1's until R6 ends.
   `signoff/twinspot_dof_eco1.toml`)
 * the flow's hold repair also buffers `scan_en` paths to `SE` pins, which both sign-off modes hold constant
 * the quarter-load ratio passes by about 0.05 mW (39.61% against 40%)
-* CI's 20-minute aim: CI took 24.6 minutes with `CI=true` on the landing of commit ef81b53, with the ECO levels'
-  early steps added. The function checks now run one after another and the scan shift simulation beside detailed
-  placement, which is not yet measured on a machine of its own (`runs/README.rst`, "CI")
 
 ## Tools
 
@@ -118,7 +115,8 @@ level's placed database and on each ECO level's synthesized netlist (the ECO lev
 failing CI when it fails, and the project's floorplan check, placement report, four-state reset check and scan shift simulation,
 each with its bad inputs. With `CI=true` (CI on a machine of its own) the layout stages take 12 threads and the
 placement checks' bad inputs run four at a time; otherwise (beside a session's layout runs) 3 threads and one at a
-time. CI's times are in `runs/README.rst`, sections "CI on a machine of its own" and "CI".
+time. CI passed in 16.7 minutes on the landing of commit 3a40180, within its 20-minute aim; CI's times are in
+`runs/README.rst`, sections "CI on a machine of its own" and "CI".
 
 | command | result |
 |---|---|
