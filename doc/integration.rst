@@ -405,8 +405,11 @@ Hand-off views
 ``axi_awready`` and ``axi_wready`` clock-to-output arcs from the rising edge of ``cfg_clk`` alone. That check fails
 on release 1.0's models, where both ports have combinational arcs from ``axi_awvalid``. Release 1.2's read-backs
 check in the same way that ``pix_in_ready``, ``pix_out_valid``, ``pix_out_first`` and ``pix_out_last`` are timed
-from the rising edge of ``core_clk`` alone. No release 1.2 layout has been made yet, so it has no views. Release
-1.1's views from run R5's ECO level passed every read-back (879 signal pins, 52,495 cells linked at SS, both ready
+from the rising edge of ``core_clk`` alone. Release 1.2's views from run R6's ECO 2 level passed every read-back
+(879 signal pins, 52,503 cells linked at SS, the four pixel ports timed from the rising edge of ``core_clk`` alone
+and both AXI write readies from that of ``cfg_clk`` alone in the SS and FF models, both SDCs read with no message,
+every loaded net annotated in each SPEF), and their GDS equals the level's (record "Release run of release 1.2 (run
+R6)"). Release 1.1's views from run R5's ECO level passed every read-back (879 signal pins, 52,495 cells linked at SS, both ready
 ports timed from the rising edge of ``cfg_clk`` alone in the SS and FF models, both SDCs read with no message,
 every loaded net annotated in each SPEF), and their GDS equals the level's (record "Release run of release 1.1 (run
 R5)"). The figures below are release 1.0's. On run R1's final database, by that run's own ``make handoff``, every read-back

@@ -290,10 +290,10 @@ Coverage says that code was reached, not that its effect was checked, and the mu
 What is not run yet
 -------------------
 
-Sign-off's gate-level simulation and the checks that need a routed layout passed at both released levels in run
-R5, the release run of release 1.1 from an empty build folder, with the scan shift simulation and the four-state
-reset check on both final netlists (record "Release run of release 1.1 (run R5)"). The ECO 2 level has no
-signed-off layout yet, so neither its gate-level simulation nor its checks on a final netlist have run.
+Sign-off's gate-level simulation and the checks that need a routed layout passed at all three levels in run R6,
+the release run of release 1.2 from an empty build folder, with the scan shift simulation and the four-state reset
+check on the three final netlists (record "Release run of release 1.2 (run R6)"). Sign-off ran without its release
+bars (``--release``) at every level.
 
 The four-state reset check covers one reset sequence (all three resets from time zero) and not a reset alone in
 mid-traffic. The scan shift simulation tests shift only, not capture.

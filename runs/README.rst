@@ -5,7 +5,7 @@ Each run below took the full design (``LANES = 2``) as far as the stage named. T
 with ideal clocks until the clock tree exists, and hold is at FF. Area is the placed standard-cell area, with the
 core's size. The records beside this table give the tool's lines, the diagnosis and the fix.
 
-Run R5 is the release run of release 1.1 (record "Release run of release 1.1 (run R5)"), and run R6, in progress,
+Run R5 is the release run of release 1.1 (record "Release run of release 1.1 (run R5)"), and run R6
 that of release 1.2 (record "Release run of release 1.2 (run R6)"). The trials of ECO 2, X0a to X4, come between (record "ECO 2: pixel ports held low in a core reset (trials X0a to X4)").
 
 The trial scripts that the records name as ``flow/drt1231_*``, ``flow/repeat_trial_*`` and ``flow/odb_compare.py``
@@ -661,16 +661,17 @@ were moved to ``trials/`` after commit ed855b4. No stage reads that folder (see 
      - 
      - "ECO 2: pixel ports held low in a core reset (trials X0a to X4)"
    * - R6
-     - a clean clone of 3e773da with an empty build folder, fast-forwarded to 0083865 in the closure stage, 12
-       threads
-     - ``make signoff RECORD=1``, the release run of release 1.2, from 03:50 UTC on 2026-12-29: release 1.0's
-       stages through detailed routing with R5's figures, in the closure stage when this table was written
-     - -21.1 ps (detailed routing, before closure)
-     - -954.5 ps
-     - -5.6 ps
+     - a clean clone of 3e773da with an empty build folder, fast-forwarded to 0083865 in the closure stage and to
+       2deee7c for the second part, 12 threads
+     - ``make signoff RECORD=1``, the release run of release 1.2, in two parts (03:50 to 10:08 and 14:35 to 16:25
+       UTC on 2026-12-29): ``SIGNOFF PASS`` at all three levels and the project's 12 checks passed (18 passed, 0
+       failed); figures of the ECO 2 level
+     - +9.2 ps
+     - 0
+     - +3.5 ps
      - 
-     - 0 router violations
-     - 7,165.2 um2 (global route)
+     - 0 router violations, 0 DRC markers
+     - 7,175.7 um2
      - "Release run of release 1.2 (run R6)"
 
 Empty cells are figures that the stage does not give. F2 is the first run that finished detailed routing. G4 and F1 are read from their stage reports, and G5's runs from the same report procedures in scratch

@@ -111,9 +111,9 @@ except = [
 ]
 reason = "the ECO gates the core domain's ready and valid ports with the synchronized reset: the gates of the old beat position inputs in u_input are removed with the hold cells in front of them, and the new gates are added"
 
-# Size of the change. No ECO 2 layout has been made yet. Trial X1, on release 1.0's global-route database, added the
-# patch's 16 gates and a hold cell on each of the nine changed flop inputs, and removed eight gates and the nine hold
-# cells in front of those inputs. The maxima leave a few cells spare for the final ECO 1 database.
+# Size of the change. The patch adds 16 gates and a hold cell on each of the nine changed flop inputs, and removes
+# eight gates and the nine hold cells in front of those inputs: 25 added and 17 removed in run R6, as in trials X1
+# and X3. The maxima were set from the trials, with a few cells spare.
 [[goal]]
 figure = "cells_added"
 max = 30
@@ -127,8 +127,8 @@ max = 40
 figure = "cells_moved"
 max = 0
 
-# the nets of the changed cells (46 touched in X1), the held nets that cross a new cell on M1 to M3, and the output
-# nets of the removed cells
+# the nets of the changed cells (46 touched), the held nets that cross a new cell on M1 to M3, and the output nets
+# of the removed cells: 130 in run R6
 [[goal]]
 figure = "nets_rerouted"
 max = 150
