@@ -336,9 +336,9 @@ Run R6, the release run of release 1.2 (record "Release run of release 1.2 (run 
 three levels from an empty build folder, in two parts. Its second part, at commit 2deee7c, gave ``SIGNOFF PASS`` at
 each level, and every project check passed on the three final layouts.
 
-* DR-29 is met on the layout. The ECO 2 level's bench, with the check of the four ports in every cycle that the
-  core domain is surely in reset, passed in sign-off's bench check (16 of 16 items) and in gate-level simulation of
-  R6's final netlist (24 of 24 items). Equivalence with the resynthesized patched RTL passed (6 of 6 items). The four
-  ports' output delay paths at SS have +323.6 ps or more in the final stage's report, and the frozen check found no ECO 1 cell moved and
-  ports, pins, outline and clock tree kept.
+* DR-29 is met on the layout. The ECO 2 level's bench, with the check of the four ports in every cycle that the core
+  domain is surely in reset, passed in sign-off's bench check (16 of 16 items) and in gate-level simulation of R6's
+  final netlist (24 of 24 items). Equivalence with the resynthesized patched RTL passed (6 of 6 items). The four
+  ports' output delay paths at SS have +323.6 ps or more in the final stage's report, and the frozen check found no
+  ECO 1 cell moved and ports, pins, outline and clock tree kept.
 * DR-25 to DR-28 stand as after run E1c, and again on R6's ECO 1 level, which passed sign-off with R5's figures.
