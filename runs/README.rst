@@ -924,7 +924,10 @@ at 3, CI took 25.5 minutes (22 passed, 0 failed; global placement 15.1 minutes, 
 placement checks' bad inputs 4.4 after it, the scan shift simulation 3.7 beside them). That run does not measure
 the aim. On the landing of commit 3a40180, the first with that ordering, CI passed in 1003 seconds (16.7 minutes),
 the time that the landing's report gives; the steps' own times from that run were not kept. That meets the
-20-minute aim with 3.3 minutes to spare.
+20-minute aim with 3.3 minutes to spare. A run with ``CI=true`` from a clean clone of commit 97cb673, with an empty
+HOME and nothing else running, took 1022 seconds (17.0 minutes; 22 passed, 0 failed): synthesis 1:17, global
+placement (``ci-place``) 11:03, detailed placement 3:15 and the placement checks' bad inputs 1:27 after it, the
+scan shift simulation 3:21 beside them, and the function checks 3:33, 3:06 and 4:03 one after another.
 
 Build folder and repeatability
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
