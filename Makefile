@@ -204,3 +204,10 @@ include flow/handoff.mk
 include flow/eco_sources.mk
 include flow/eco1.mk
 include flow/eco2.mk
+
+# ECO 2's final GDS drawn with its signal metals, as layout-image draws release 1.0's (here, after the ECO makefiles,
+# and not in flow/eco2.mk, which the ECO 2 stage's stamps read)
+.PHONY: eco2-layout-image
+eco2-layout-image: $(ECO2_BUILD)/6_final.png
+$(ECO2_BUILD)/6_final.png: $(ECO2_BUILD)/6_final.gds flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py $< $(PLATFORM)/KLayout/asap7.lyp $@

@@ -105,9 +105,3 @@ $(ECO2_BUILD)/6_final.gds: $(ECO2_BUILD)/stamps/gds
 	  -r $(FLOW_HOME)/util/def2stream.py,6_gds)
 	@grep -E "ERROR|WARNING" $(ECO2_BUILD)/logs/6_gds.out || true
 
-
-# the level's final GDS drawn with its signal metals, as make layout-image draws release 1.0's
-.PHONY: eco2-layout-image
-eco2-layout-image: $(ECO2_BUILD)/6_final.png
-$(ECO2_BUILD)/6_final.png: $(ECO2_BUILD)/6_final.gds flow/layout_image.py
-	$(PYTHON_EXE) flow/layout_image.py $< $(PLATFORM)/KLayout/asap7.lyp $@

@@ -69,8 +69,8 @@ a stage is redone only when the content of its inputs changes. The first part bu
 at every stage and ECO 1, which signed off, and found two faults of the ECO 2 level's flow: its patched sources and
 synthesis were never built for sign-off, and its new cells and fill had no supply net. Both were mended (commits
 3a40180 and 2deee7c), and the second part redid the two ECO stages and every sign-off run and check (record
-"Release run of release 1.2 (run R6)"). Commits after 2deee7c change records, the README, the hand-off notes and
-comments of `signoff/twinspot_dof_eco2.toml`.
+"Release run of release 1.2 (run R6)"). Commits after 2deee7c change records, documents and the README, add the
+target `eco2-layout-image`, and change only comments in `signoff/twinspot_dof_eco2.toml`; no stage's input changed.
 
 ## Open
 
