@@ -70,7 +70,8 @@ at every stage and ECO 1, which signed off, and found two faults of the ECO 2 le
 synthesis were never built for sign-off, and its new cells and fill had no supply net. Both were mended (commits
 3a40180 and 2deee7c), and the second part redid the two ECO stages and every sign-off run and check (record
 "Release run of release 1.2 (run R6)"). Commits after 2deee7c change records, documents and the README, add the
-target `eco2-layout-image`, and change only comments in `signoff/twinspot_dof_eco2.toml`; no stage's input changed.
+target `eco2-layout-image` to the Makefile, and change only comments in `signoff/twinspot_dof_eco2.toml`: in R6's
+clone at commit 543e8ce, `make eco2-gds handoff` redid no stage and ran only the hand-off read-backs.
 
 ## Open
 
